@@ -1,0 +1,29 @@
+# srs_tile: search tile, limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+
+# Core clock, functional
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Core clock, scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
