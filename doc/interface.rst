@@ -136,7 +136,8 @@ a transfer is open, which waits until the transfer has closed. ``apb_prdata``,
 ``apb_pready`` and ``apb_pslverr`` come from registers. An access to an
 address not listed below, a write to a read-only register and a write of an
 out-of-range offset end with ``apb_pslverr`` and change nothing. A read of an
-unlisted address returns 0.
+unlisted address returns 0, and a read of a write-only register returns 0
+without an error.
 
 .. table:: Register map
 
@@ -155,7 +156,8 @@ unlisted address returns 0.
                                        -64 to +63), p = 0 to P-1
    ============  ============  ======  ===============================================
 
-Unused bits read 0 and are ignored on write.
+Unused bits read 0 and are ignored on write. The DX field holds exactly the
+range -64 to +63, so only DY can make an OFFSET write out of range.
 
 .. table:: STATUS fields
 
@@ -172,7 +174,10 @@ Unused bits read 0 and are ignored on write.
 
 Bits 1, 2 and 8 to 10 are synchronized from the clk domain and lag it by up to
 three ``pclk`` cycles. An ERROR_CLEAR is seen in STATUS within six ``pclk``
-cycles.
+cycles, or within ten when it follows the previous ERROR_CLEAR by less than
+eight. A flag raised while a clear is on its way may be cleared with it, and a
+flag raised more than six ``pclk`` cycles after the ERROR_CLEAR access has
+completed is kept.
 
 .. table:: BIST_STATUS fields
 
@@ -185,6 +190,10 @@ cycles.
    3      ABORTED   the last run was stopped by ``rst_n``
    4      REFUSED   the last start found the data path busy on the clk side
    =====  ========  ========================================================
+
+An accepted start sets RUNNING and clears bits 1 to 4. A run stopped by
+``rst_n`` ends with ABORTED alone, and a refused start with REFUSED alone. A
+``rst_n`` reset while no run is open leaves BIST_STATUS unchanged.
 
 4.2 Defaults
 ------------
@@ -234,7 +243,9 @@ resource.
                                                     goes on with its copy; a transfer in flight completes
    ``presetn`` in the cycle of a swath's first      the swath uses the clk copy, which ``presetn`` does not
    beat                                             touch
-   first APB access after ``presetn`` release       taken normally; registers read their defaults
+   first APB access after ``presetn`` release       taken normally, with up to three wait states while
+                                                    the pclk reset synchronizer releases; registers read
+                                                    their defaults
    ``presetn`` alone during a BIST run              the run completes; RUNNING reads 0, and DONE and PASS
                                                     show the result when it ends
    ===============================================  =========================================================

@@ -285,9 +285,13 @@ A row read for group g, pass p and row i is the 72-pixel segment that starts
 at column s = x0 + dx_p (s = x0 for a test row) of global row
 Y = y0 + min(max(8r + dy_p + i, 0), H-1), with y0 the swath's first global
 row. Its words are w = floor(s/8) + m for m = 0 to 9. Word w is read from bank
-w mod 16 at the address of word min(max(w, 0), W/8-1). Bank 0 always holds
-word 0 of the segment's reach and bank 15 word W/8-1, so the edge pixels are
-always read.
+w mod 16 at its own address when 0 <= w <= W/8-1. Banks whose word lies
+outside the swath are not enabled. A segment that reaches left of the swath
+always contains word 0, which bank 0 holds, and one that reaches right of it
+contains word W/8-1, which bank 15 holds, so the edge pixels are read with
+the segment. The one exception is a segment that lies wholly right of a
+512-pixel swath (s >= 512, which only the last group can reach, with dx of 32
+or more). Bank 15 is then read alone, at the address of word W/8-1.
 
 The aligner rotates the bank words into order, replaces a word left of the
 swath by eight copies of pixel 0 and a word right of it by eight copies of
@@ -351,7 +355,8 @@ The tile keeps the following timing.
   candidate row of a group is in its input register.
 * ``res_row`` shows residual row n of the group two edges after the n-th
   ``ctl_res_read`` of the group is sampled at the pin, and holds it until the
-  next request. Rows are read 0 to 7 in order.
+  next request. A request that the input register samples at edge e gives
+  its row on ``res_row`` from edge e+2. Rows are read 0 to 7 in order.
 * After reset ``res_row`` is zero.
 
 5.7 Tile units
@@ -372,7 +377,8 @@ The tile keeps the following timing.
    ``srs_sorter``           keeps the four smallest (SSD, candidate), ties to
                             the lower candidate number
    ``srs_patch_store``      the pixels of the current best four, copied from
-                            the window when a candidate enters
+                            the window when a candidate of any pass but the
+                            last enters
    ``srs_averager``         test minus (sum of four + 2) / 4, one row a cycle
    ``srs_residual_buffer``  eight residual rows, read out by ``ctl_res_read``
    ``srs_tile_control``     row and pass counters, pipeline flags
@@ -383,6 +389,11 @@ has begun to replace its rows. Two windows written alternately by pass hold a
 pass's rows until its winners are copied into the patch store. The copy for
 pass p must read window p mod 2 before the first row of pass p+2 is written
 into it.
+
+The winners of the last pass are not copied. Up to four copies of one patch a
+cycle and the eight averager rows would not both fit into the 16 cycles of
+section 5.6, so the averager reads those winners from the last pass's window,
+which the next group writes only after its test load.
 
 5.8 Top units
 -------------
@@ -463,6 +474,19 @@ The configuration transfer, the BIST start and the error clear use this
 handshake. The snapshot, and the BIST result on the way back, are held stable
 while their qualifier is asserted.
 
+When the clk side leaves its reset while a request from pclk is high, it
+acknowledges that request without acting on it. The configuration transfer is
+the exception, because the clk side wants the snapshot after its reset anyway
+and takes an open transfer at once. The synchronizers of the handshake levels
+are not reset, so that each side still sees the other's level through its own
+reset.
+
+The BIST result returns to pclk with a handshake of its own in the other
+direction. The pclk side takes a result that is still offered after
+``presetn``, so a run that outlives that reset shows its outcome. Every reset
+of the clk domain offers an abort on this channel, and the pclk side takes it
+only while it has a run open.
+
 7. Test
 =======
 
@@ -493,6 +517,13 @@ never ends on a synchronizer's first stage.
 ``srs_bist`` runs March C- on all 16 banks at once at full clock rate, with
 all-zero and all-one words. It is started and read over APB (interface
 document, section 4). A run takes about 2,600 cycles.
+
+A start holds ``s_axis_pix_tready`` low from the cycle it reaches the clk
+side, and the clk side checks the data path four cycles later, so that a
+swath whose first beat meets the start is seen and the start is refused. Each
+bank compares the words it reads with the expected word and keeps a sticky
+fail flag. ``srs_bist`` clears the flags at the start of a run and samples
+them eight cycles after its last read request.
 
 8. Implementation
 =================

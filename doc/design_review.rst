@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan's review and their cover
+.. ===========================================================================
+
+======================
+Design review findings
+======================
+
+1. Scope
+========
+
+The plan of Macaw-SRS was reviewed against its requirements by engineers who
+had no part in it. The review worked concrete cases through the plan and
+recomputed its budgets. A second reading of the plan later added the cases
+S1 to S4. Each finding below gives the failing case, its severity, the fix
+now in the specification (or the reason for none), and the bench run or flow
+run that covers it. Bench runs are named by their ``+test`` argument of
+tb/srs_tb.sv.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+.. table:: Review findings R1 to R18
+
+   =====  ========  =============================================  ==================================================  ===================================
+   Id     Severity  Failing case                                   Fix                                                 Cover
+   =====  ========  =============================================  ==================================================  ===================================
+   R1     serious   pass p's SSDs are known after pass p+1 has     two 8-row windows written alternately by pass       runs workload and edges (winners
+                    overwritten its window, so captured patches    (specification 5.7)                                 in every engine position, both
+                    mix two offsets                                                                                    parities, last pass)
+   R2     serious   back-to-back swaths of different width or      two-entry swath queue loaded at ``tuser``, each     run swaths
+                    offsets share one configuration                group carries its entry (specification 6.2)
+   R3     serious   tile clock gates cut off the collector's       gates close only after the last row is taken and    runs half, swaths and resets;
+                    read-out and the tiles' synchronous reset      are forced on during reset (specification 5.8)      four-state reset simulation
+   R4     serious   a reset of one domain alone corrupts or        snapshot kept by ``presetn``, four-phase transfer,  run resets
+                    loses the configuration crossing               clk side requests a copy after its reset
+   R5     serious   BIST shares the banks with traffic and spans   start refused unless idle, checked again on the     run bist
+                    the resets                                     clk side, ``rst_n`` aborts and reports
+   R6     serious   sign-off would charge every bank's clock on    bank clock gated by its enable in ``srs_bank``,     top power report (first full pass)
+                    every cycle                                    ``macro_mw`` adds only the difference
+   R7     serious   the top's IR share does not hold on a sparse   feeds across each bump pad, M8 and M9 sized for     signoff ir at both levels and the
+                    bump grid                                      the current, 0.5% tile and 1.9% top                 summed drop (first full pass)
+   R8     serious   the tile outline was sized from too small a    outline set from the placed cell area with scan,    floorplan check in CI
+                    cell area                                      tree and repair
+   R9     serious   the cell limits are twice the estimates        none: the limits are the requirement's, and         first synthesis count
+                                                                   ``ENGINES`` is chosen nearest 201,000 cells
+   R10    minor     at E = 3 or 5 a group misses 512/E + 32        group of 8P + 24 cycles (specification 3.1)         run workload, throughput figure
+   R11    minor     restarting the slots at each swath stalls      slot pointer carries across swaths                  run swaths (heights 40 and 24)
+                    the search
+   R12    minor     wrapped columns compare edge blocks with the   columns clamp to the edge pixel                     run edges
+                    far edge
+   R13    minor     row offsets beyond +-8 read a slot being       out-of-range offsets refused with                   run framing
+                    written                                        ``apb_pslverr``
+   R14    minor     a short skid buffer drops rows in flight when  collector requests rows against credits            run stalls
+                    ``m_axis_res_tready`` falls
+   R15    minor     the spine carries more vertical wires than     segment assembly at the banks, one residual bus     global-route congestion map of the
+                    planned                                        per side                                            first top placement
+   R16    minor     the top's own logic is near 20,000 cells       estimate carried, replaced by the first synthesis   first synthesis count
+   R17    minor     the throughput goal had no margin and fixed E  24-cycle tail and a goal against 512/E + 36         run workload, FIGURE lines
+   R18    minor     a combinational APB response cannot meet 5 ns  ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``  signoff timing of the APB ports
+                    in and 5 ns out                                from registers
+   =====  ========  =============================================  ==================================================  ===================================
+
+The cases of the second reading are listed below.
+
+.. table:: Review cases S1 to S4
+
+   =====  ========  =============================================  ==================================================  ===================================
+   Id     Severity  Failing case                                   Fix                                                 Cover
+   =====  ========  =============================================  ==================================================  ===================================
+   S1     serious   nothing initializes the snapshot at power-up,  snapshot loads its defaults while both resets are   run workload (no commit after
+                    so a swath run without a commit uses random    asserted together (specification 4.2)              power-up)
+                    settings
+   S2     serious   a swath offered in the first cycle after       ``s_axis_pix_tready`` low after every ``rst_n``     run resets
+                    ``rst_n`` uses the reset configuration         until the clk copy is loaded
+                    instead of the committed one
+   S3     serious   three short swaths can be in flight with a     an entry is freed at the swath's last residual      run swaths (swaths A, B, C of
+                    two-entry queue and no full rule               beat, a first beat waits while both are in use      eight rows)
+   S4     serious   the order of residual beats within a group is  order fixed as row i of tiles 0 to 7, then row     every run checks the order
+                    not defined                                    i+1 (specification 2.6)
+   =====  ========  =============================================  ==================================================  ===================================
