@@ -5,7 +5,7 @@
 package srs_pkg;
 
   // Search size
-  localparam int ENGINES       = 4;
+  localparam int ENGINES       = 3;
   localparam int CANDIDATES    = 64;
   localparam int PASSES        = (CANDIDATES + ENGINES - 1) / ENGINES;
   localparam int PASS_BITS     = $clog2(PASSES);

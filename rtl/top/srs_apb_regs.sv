@@ -150,7 +150,7 @@ module srs_apb_regs
   // Access timing
   // ==========================================================================
 
-  logic setup;
+  logic request;
   logic commit_write;
   logic commit_wait;
   logic commit_fire;
@@ -158,12 +158,14 @@ module srs_apb_regs
   logic write_fire;
 
   // Every access is answered at the end of its setup cycle, except a COMMIT
-  // write that meets an open transfer, which waits with apb_pready low.
-  assign setup        = apb_psel & ~apb_penable;
+  // write that meets an open transfer, which waits with apb_pready low. An
+  // access whose setup cycle fell in reset is taken in its access phase, so it
+  // ends one cycle later instead of never.
+  assign request      = apb_psel & ~apb_pready & ~commit_wait;
   assign commit_write = apb_pwrite & is_commit & write_one;
-  assign commit_fire  = transfer_idle & ((setup & commit_write) | commit_wait);
-  assign respond      = (setup & ~(commit_write & ~transfer_idle)) | (commit_wait & transfer_idle);
-  assign write_fire   = setup & apb_pwrite & ~slave_error;
+  assign commit_fire  = transfer_idle & ((request & commit_write) | commit_wait);
+  assign respond      = (request & ~(commit_write & ~transfer_idle)) | (commit_wait & transfer_idle);
+  assign write_fire   = request & apb_pwrite & ~slave_error;
 
   // ==========================================================================
   // Visible registers and snapshot
@@ -235,9 +237,9 @@ module srs_apb_regs
       commit_wait <= 1'b0;
     end else begin
       apb_pready  <= respond;
-      apb_pslverr <= setup & slave_error;
-      apb_prdata  <= (setup & ~apb_pwrite) ? read_data : '0;
-      commit_wait <= ((setup & commit_write) | commit_wait) & ~transfer_idle;
+      apb_pslverr <= request & slave_error;
+      apb_prdata  <= (request & ~apb_pwrite) ? read_data : '0;
+      commit_wait <= ((request & commit_write) | commit_wait) & ~transfer_idle;
     end
   end
 

@@ -1,0 +1,48 @@
+# ============================================================================
+# srs_top.toml : sign-off configuration of the spine and top
+# ============================================================================
+
+include = "signoff/srs_top.limits.toml"
+design  = "designs/srs_top.json"
+patience = 4
+
+[files]
+synth = "build/srs_top/synth.v"
+odb   = "build/srs_top/final.odb"
+gds   = "build/srs_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/srs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srs_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "srs_tile"
+lef  = "build/srs_tile/views/srs_tile.lef"
+gds  = "build/srs_tile/final.gds"
+lib  = { slow = "build/srs_tile/views/srs_tile_SS.lib", fast = "build/srs_tile/views/srs_tile_FF.lib", typical = "build/srs_tile/views/srs_tile_TT.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
