@@ -223,6 +223,13 @@ reset of one domain alone is given in the interface document.
 Both modes are signed off at the slow corner (SS, 0.63 V, 100 C) for setup
 and hold and at the fast corner (FF) for hold.
 
+In func, sign-off holds ``scan_en`` and ``test_mode`` at 0 by case analysis.
+The flow leaves them free so that it also repairs the shift paths, and times
+them over ten ``clk`` cycles, because they change only between shift and
+capture. In func the chain ports of the top are timed against
+``clk`` with the pixel ports' budget of 400 ps, except chain 18, which is
+timed against ``pclk`` with the APB budget of 5 ns.
+
 5. Data path
 ============
 
@@ -358,6 +365,10 @@ The tile keeps the following timing.
   next request. A request that the input register samples at edge e gives
   its row on ``res_row`` from edge e+2. Rows are read 0 to 7 in order.
 * After reset ``res_row`` is zero.
+
+The slice, the controls and ``rst_n`` of the tile leave a register at the
+tile's level in the spine, and ``res_row`` enters one, so the tile is timed
+with 350 ps of the 1.0 ns period outside each of its pins.
 
 5.7 Tile units
 --------------

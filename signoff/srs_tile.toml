@@ -23,6 +23,29 @@ name = "shift"
 sdc  = ["constraints/srs_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every pin faces a register at the tile's level in the spine, which leaves
+# 350 ps of the period on each side of the pin.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
 # Macros seen by the bench
 # ----------------------------------------------------------------------------
 

@@ -46,3 +46,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Chain ports in functional mode
+# ----------------------------------------------------------------------------
+
+# Chain 18 runs on pclk and gets the APB budget, the others the pixel budget.
+[[timing.port]]
+name      = ["scan_in[18]", "scan_out[18]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]

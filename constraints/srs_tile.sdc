@@ -1,0 +1,53 @@
+# ============================================================================
+# srs_tile.sdc : functional constraints of the search tile
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The slice, the controls and rst_n leave a register at the tile's level in the
+# spine, and res_row enters one, so each side of the pin gets 350 ps of the period.
+# scan_en and test_mode stay free here, so that the flow also times and repairs
+# the shift paths.
+set_input_delay  {*}$outside -max 350 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 350 [all_outputs]
+set_output_delay {*}$outside -min 0   [all_outputs]
+
+# ============================================================================
+# Test
+# ============================================================================
+
+# Functional sign-off holds scan_en and test_mode at 0. The flow leaves them
+# free so that it also repairs the shift paths, and gives scan_en 10 ns because
+# it changes only between shift and capture.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9  -hold  -from [get_ports scan_en]
+}

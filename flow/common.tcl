@@ -1,0 +1,141 @@
+# ============================================================================
+# common.tcl : level settings and kit files for every stage
+# ============================================================================
+
+# Run environment
+set level   $::env(LEVEL)
+set build   $::env(BUILD_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+file mkdir $build
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set lef_dir  $platform/lef
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set row_um    0.27
+set site_um   0.054
+
+# Flops and clock buffers take the first flavour named.
+set vt_flavours {LVT RVT SLVT}
+set vt_tags     {LVT L RVT R SLVT SL}
+
+proc cell_libs {corner} {
+    global lib_dir vt_flavours
+    set files {}
+    foreach flavour $vt_flavours {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $lib_dir/asap7sc7p5t_[format $group $flavour $corner]
+        }
+    }
+    return $files
+}
+
+# Cells kept out of mapping and repair. The asynchronous flop stays allowed for
+# the reset synchronizers.
+set dont_use {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_ASAP7*
+    DFFLQ*_ASAP7*
+    SDF*_ASAP7*
+    ICG*_ASAP7*
+    DHL*_ASAP7*
+    DLL*_ASAP7*
+}
+
+set primary_tag [dict get $vt_tags [lindex $vt_flavours 0]]
+set tie_hi      [list TIEHIx1_ASAP7_75t_$primary_tag H]
+set tie_lo      [list TIELOx1_ASAP7_75t_$primary_tag L]
+set port_buffer BUFx2_ASAP7_75t_$primary_tag
+set tap_cell    TAPCELL_ASAP7_75t_$primary_tag
+set clock_gate  ICGx1_ASAP7_75t_R
+
+# Level settings
+source flow/$level.cfg.tcl
+
+# ============================================================================
+# OpenROAD sessions
+# ============================================================================
+
+proc read_kit {corners} {
+    global tech_lef macro_lefs macro_libs threads
+    set_thread_count $threads
+    source $::platform/liberty_suppressions.tcl
+    read_lef $tech_lef
+    foreach flavour $::vt_flavours {
+        read_lef $::lef_dir/asap7sc7p5t_28_[dict get $::vt_tags $flavour]_1x_220121a.lef
+    }
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [cell_libs $corner] {
+            read_liberty $lib
+        }
+        foreach lib [dict get $macro_libs $corner] {
+            read_liberty $lib
+        }
+    }
+}
+
+proc load_checkpoint {stage sdc} {
+    global build
+    read_kit {SS}
+    read_db $build/$stage.odb
+    read_sdc $sdc
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc save_checkpoint {stage} {
+    global build
+    write_db $build/$stage.odb.part
+    file rename -force $build/$stage.odb.part $build/$stage.odb
+}
+
+# Cell counts by kind and flavour, taps and fill aside
+proc report_cells {stage} {
+    global build
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set counts {cells 0 area 0.0 scan 0 plain 0 gates 0 L 0 R 0 SL 0 macros 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            continue
+        }
+        if {[string match TAPCELL* $name] || [string match FILL* $name] || [string match DECAP* $name]} {
+            continue
+        }
+        dict incr counts cells
+        dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+            dict incr counts $flavour
+        }
+        switch -glob $name {
+            SDFH*   { dict incr counts scan }
+            DFFHQN* { dict incr counts plain }
+            ICG*    { dict incr counts gates }
+        }
+    }
+    set cells [dict get $counts cells]
+    set line [format "%s: %d cells, %.1f um2, %d scan flops, %d plain flops, %d clock gates, %d macros, LVT %d, RVT %d, SLVT %d (%.1f%%)" \
+        $stage $cells [dict get $counts area] [dict get $counts scan] [dict get $counts plain] \
+        [dict get $counts gates] [dict get $counts macros] [dict get $counts L] [dict get $counts R] \
+        [dict get $counts SL] [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 0.0}]]
+    puts $line
+    set handle [open $build/$stage.cells.txt w]
+    puts $handle $line
+    close $handle
+    return $counts
+}
