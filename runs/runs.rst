@@ -1,0 +1,29 @@
+.. ===========================================================================
+.. runs.rst : table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Every run of the flow that decided something is listed below, failed ones
+too, with the commit that it ran on. Setup and hold slack are at the SS corner
+with 5% OCV and the specification's uncertainty. Before the clock tree they
+use ideal clocks. Overflow is the global router's, and DRC is the detailed
+router's violation count. A record of each run is in the file named in the
+first column.
+
+.. table:: Runs
+
+   ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
+   Record                          Level       Commit    Stage      WNS ps    TNS ps     Hold ps   DRC    Cell area
+                                                                                                         um2
+   ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
+   r01_first_synthesis.rst         both        8c935ec   synthesis  --        --         --        --     --
+   r02_top_place_e4.rst            srs_top     d1cb0d6   placement  -178.4    -476.5     --        --     4,981
+   r03_tile_place.rst              srs_tile    a0d638b   placement  +158.2    0.0        +16.4     --     4,103
+   r04_top_place.rst               srs_top     a0d638b   placement  +29.8     0.0        +11.9     --     5,170
+   ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
+
+Overflow is not given before global routing. The cell area counts standard
+cells only, without the banks and tiles.
