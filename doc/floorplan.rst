@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. floorplan.rst : floorplan, power grid and clocking of both levels
+.. ===========================================================================
+
+===========================
+Macaw-SRS floorplan
+===========================
+
+1. Tile
+=======
+
+1.1 Outline
+-----------
+
+The tile is a rectangle with an aspect ratio of 1.6, long edge vertical, at
+58% utilization of its placed cell area. The outline is sized from the
+synthesized cell area with 10% added for scan, the clock tree and repair, and
+the core sits 1.08 um (four rows) inside the die.
+
+.. table:: Tile outline at E = 3 (run r03)
+
+   ===============================  ====================
+   Item                             Value
+   ===============================  ====================
+   Synthesized cell area            3,746.5 um2
+   Core area, 3,746.5 x 1.10 / 0.58  7,105 um2
+   Core                             66.258 x 107.190 um
+   Die                              68.418 x 109.350 um
+   Placed utilization               58.3%
+   ===============================  ====================
+
+1.2 Pins
+--------
+
+All 214 pins of the tile are on the east edge on M4, in the order of the
+interface document (section 2), from the south: scan and test pins, the
+residual row, reset and clock, the six controls, and the 128 slice bits. The
+residual row sits nearest the south end, where the collector is, and the
+slice above it. Over the 107 um core edge this is one pin every 0.5 um, about
+ten M4 tracks. The order is frozen with the top, and the floorplan check in
+CI holds it.
+
+1.3 Layers and power grid
+-------------------------
+
+Tile signals are routed on M1 to M5. The grid has M1 and M2 rails, M5 straps
+0.12 um wide at a 5.4 um pitch, and M6 straps 0.288 um wide at a 5.4 um
+pitch, which are also the tile's supply pins for the top.
+
+2. Top
+======
+
+2.1 Outline
+-----------
+
+The top is a vertical spine between two columns of four tiles. West tiles 0
+to 3 are placed R0 with their pins facing east, and east tiles 4 to 7 MY, so
+one abstract serves all eight. Tiles are numbered from the south. Each
+channel between a tile and the spine is 10 um, within the 12 um allowed.
+
+.. table:: Top outline at E = 3 (run r04)
+
+   =======================  ==================================================
+   Item                     Value
+   =======================  ==================================================
+   Width                    2 x (1.08 + 68.418 + 10) + 95 = 254.016 um
+   Height                   4 x 109.350 + 2 x 1.08 = 439.560 um
+   Spine                    95 um, two bank columns of 16.72 um and a central
+                            logic column of 61.6 um
+   Bank pitch               eight banks a column, one every 54.7 um
+   =======================  ==================================================
+
+2.2 Spine
+---------
+
+The banks sit at the spine's outer sides, banks 0 to 7 on the west (MY) and 8
+to 15 on the east (R0), so that their M4 pins face the central column. They
+obstruct M1 to M4 only, and the tile wires cross them above. The ingest, the
+APB registers and the collector are placed near the south end, close to the
+ports. The aligner's slice registers and the tile clock gates are left to the
+timing-driven placer and are not yet held at each tile's level by a region.
+Synthesis merges slice registers that carry the same pixels for two adjacent
+tiles, so one register may serve both.
+
+2.3 Ports
+---------
+
+The top's ports are on the south edge on M5, within the spine's width, from
+west to east: APB and ``pclk``, ``clk`` and ``rst_n``, the pixel input, the
+residual output, and the test ports.
+
+2.4 Layers and power grid
+-------------------------
+
+The top routes signals on M2 to M7. Its grid has M7 straps 0.544 um wide at
+10.8 um, and M8 and M9 straps 1.6 um wide at 25 um, fed from bumps on a 50 um
+grid over the whole block, VDD and VSS alternating in a checkerboard. The grid
+connects to the banks on M4 and M5 and to the tiles' M6 pins from M7. The cut
+pitch of the V6 and V8 arrays is set, because the generator's default arrays
+break the via spacing rules.
+
+The specification allows 3% static drop per rail at 1.25 times full-load
+power, which is 2.4% at full load. It is shared as 0.5% inside the tile and
+1.9% from the bumps to the tile and cell pins.
+
+3. Clocking and port budgets
+============================
+
+3.1 Clocks
+----------
+
+``clk`` drives the tiles, the banks and the top's own registers. The tile and
+bank clock gates and the tiles' own trees are balanced against the top's
+registers, because the slice registers in the spine and the tiles' input
+registers form the busiest crossing. The banks' clock pins hang on the
+register tree, not on a separate macro tree. The skew across all ``clk``
+registers of both levels must stay within 100 ps.
+
+3.2 Budgets
+-----------
+
+The top's port budgets are those of the specification: 400 ps outside on the
+pixel ports, 450 ps on the residual ports, 5 ns on the APB, and 5 ns on every
+port in shift. The tile's pins each face a register at the tile's level in the
+spine, so the 1.0 ns period is shared as 350 ps outside each pin and the rest
+inside the tile, less the 30 ps uncertainty.
