@@ -109,7 +109,7 @@ module srs_tb;
 
   logic [35:0]  beat_memory   [0:MAX_BEATS-1];
   logic [75:0]  expect_memory [0:MAX_EXPECT-1];
-  logic [223:0] burst_memory  [0:MAX_BURSTS];
+  logic [287:0] burst_memory  [0:MAX_BURSTS];
   logic [31:0]  config_memory [0:MAX_CONFIGS*CONFIG_WORDS-1];
 
   string test_name     = "";
@@ -128,9 +128,11 @@ module srs_tb;
   int    burst_expect_count [MAX_BURSTS];
   int    burst_flags        [MAX_BURSTS];
   int    burst_config       [MAX_BURSTS];
+  int    burst_alt_first    [MAX_BURSTS];
+  int    burst_alt_config   [MAX_BURSTS];
 
   function automatic int burst_field(input int index, input int field);
-    return int'(burst_memory[index][223 - 32 * field -: 32]);
+    return int'(burst_memory[index][287 - 32 * field -: 32]);
   endfunction
 
   task automatic load_vectors();
@@ -162,6 +164,8 @@ module srs_tb;
       burst_expect_count[k] = burst_field(k + 1, 4);
       burst_flags[k]        = burst_field(k + 1, 5);
       burst_config[k]       = burst_field(k + 1, 6);
+      burst_alt_first[k]    = burst_field(k + 1, 7);
+      burst_alt_config[k]   = burst_field(k + 1, 8);
     end
   endtask
 
@@ -200,7 +204,8 @@ module srs_tb;
       fatal($sformatf("%0d errors", error_count));
     if (!finished) begin
       finished = 1'b1;
-      $display("BENCH PASS %s", test_name);
+      $display("run %s: every check passed", test_name);
+      $display("BENCH PASS");
       $finish;
     end
   endtask
@@ -317,6 +322,15 @@ module srs_tb;
     end
   end
 
+  function automatic void replay_burst(input int index);
+    burst_taken[index]       = 1'b0;
+    burst_sent[index]        = 1'b0;
+    burst_aborted[index]     = 1'b0;
+    burst_offer_cycle[index] = -1;
+    burst_take_cycle[index]  = -1;
+    burst_sent_cycle[index]  = -1;
+  endfunction
+
   task automatic send_burst(input int index, input bit gate);
     burst_gate[index] = gate;
     source_queue.push_back(index);
@@ -375,6 +389,14 @@ module srs_tb;
         source_offer();
     end
     s_axis_pix_tvalid = offering;
+  endfunction
+
+  function automatic int beats_taken(input int index);
+    if (burst_sent[index])
+      return burst_beat_count[index];
+    if (source_burst == index)
+      return source_index - burst_beat_first[index];
+    return 0;
   endfunction
 
   task automatic wait_taken(input int index);
@@ -446,6 +468,28 @@ module srs_tb;
     return "outside every burst";
   endfunction
 
+  // A swath that may take either of two configurations is checked against
+  // both streams at once, and one of them must match every beat.
+  bit          choice_on      = 1'b0;
+  int          choice_offset  = 0;
+  logic [1:0]  choice_match   = 2'b00;
+
+  function automatic void check_choice(input logic [75:0] expected);
+    logic [75:0] alternative;
+    logic [73:0] actual;
+    alternative = expect_memory[expect_index + choice_offset];
+    actual      = {m_axis_res_tlast, m_axis_res_tuser, m_axis_res_tdata};
+    if (choice_match == 2'b00)
+      return;
+    choice_match[0] = choice_match[0] && actual === expected[73:0];
+    choice_match[1] = choice_match[1] && actual === alternative[73:0];
+    if (choice_match == 2'b00)
+      error($sformatf("residual beat %0d (%s) at cycle %0d leaves neither configuration: expected [%s ] or [%s ], got user %0d last %0d [%s ]",
+                      expect_index, beat_place(expect_index), cycle, residual_text(expected[71:0]),
+                      residual_text(alternative[71:0]), m_axis_res_tuser, m_axis_res_tlast,
+                      residual_text(m_axis_res_tdata)));
+  endfunction
+
   function automatic void check_beat();
     logic [75:0] expected;
     if (expect_index >= expect_end) begin
@@ -454,8 +498,10 @@ module srs_tb;
       return;
     end
     expected = expect_memory[expect_index];
-    if (m_axis_res_tdata !== expected[71:0] || m_axis_res_tuser !== expected[72] ||
-        m_axis_res_tlast !== expected[73])
+    if (choice_on)
+      check_choice(expected);
+    else if (m_axis_res_tdata !== expected[71:0] || m_axis_res_tuser !== expected[72] ||
+             m_axis_res_tlast !== expected[73])
       error($sformatf("residual beat %0d (%s) at cycle %0d: expected user %0d last %0d [%s ], got user %0d last %0d [%s ]",
                       expect_index, beat_place(expect_index), cycle, expected[72], expected[73],
                       residual_text(expected[71:0]), m_axis_res_tuser, m_axis_res_tlast,
@@ -811,7 +857,11 @@ module srs_tb;
 
   // Back-pressure and input gaps
   task automatic run_stalls();
-    watchdog_ns = 80000.0;
+    int block_row_beats;
+    int taken;
+    int previous;
+
+    watchdog_ns = 100000.0;
     power_up();
     check_engines(1'b0);
     expect_end      = expect_total;
@@ -821,12 +871,28 @@ module srs_tb;
     sink_percent    = 55;
     stall_chance    = 2;
     stall_cycles    = 1500;
-    send_burst(0, 1'b1);
 
-    // A long stall on the very first residual beat
-    stage = "waiting for the first residual beat";
-    wait (m_axis_res_tvalid === 1'b1);
-    stall_left = 3000;
+    // The output is held from the start. With no residual beat taken, the
+    // search of block row 0 stops within its first groups, so the slot rule
+    // must hold the first beat of block row 3 and nothing before it.
+    stage = "output held from the first beat";
+    stall_left = 1 << 30;
+    send_burst(0, 1'b1);
+    block_row_beats = 8 * burst_width[0] / 4;
+    taken = -1;
+    for (int n = 0; n < 20; n++) begin
+      previous = taken;
+      wait_cycles(2000);
+      taken = beats_taken(0);
+      if (taken == previous)
+        break;
+    end
+    if (taken != 3 * block_row_beats)
+      error($sformatf("%0d beats accepted while the output was held, expected the %0d of block rows 0 to 2",
+                      taken, 3 * block_row_beats));
+    if (m_axis_res_tvalid !== 1'b1)
+      error("no residual beat offered while the output was held");
+    stall_left = 0;
     wait_output(0);
     stall_chance = 0;
     sink_percent = 100;
@@ -851,36 +917,109 @@ module srs_tb;
     finish_run();
   endtask
 
-  // Back-to-back swaths, each with its own committed configuration
+  // Back-to-back swaths, each with its own committed configuration, then
+  // COMMITs that meet a swath's first beat
   task automatic run_swaths();
     longint gap;
+    int     plain;
+    int     choice;
 
-    watchdog_ns = 100000.0;
+    watchdog_ns = 160000.0;
     power_up();
     check_engines(1'b0);
+    // The last burst replays the one before it and is kept for the sweep
+    choice = burst_total - 1;
+    plain  = choice;
+    if (burst_alt_config[choice] == burst_config[choice] || burst_config[choice] != burst_config[plain - 1])
+      fatal("the last burst of the swaths vectors is not a replay with an alternative configuration");
     commit_config(burst_config[0]);
-    expect_end = expect_total;
+    expect_end = burst_expect_first[plain - 1] + burst_expect_count[plain - 1];
     send_burst(0, 1'b1);
-    for (int k = 1; k < burst_total; k++)
+    for (int k = 1; k < plain; k++)
       send_burst(k, 1'b0);
 
     // Commit the next swath's table once the previous swath has started
-    for (int k = 1; k < burst_total; k++) begin
+    for (int k = 1; k < plain; k++) begin
       wait_taken(k - 1);
       if (burst_config[k] != burst_config[k - 1])
         commit_config(burst_config[k]);
       burst_gate[k] = 1'b1;
     end
-    wait_output(burst_total - 1);
+    wait_output(plain - 1);
 
-    for (int k = 1; k < burst_total; k++)
+    for (int k = 1; k < plain; k++)
       if (burst_offer_cycle[k] != burst_sent_cycle[k - 1])
         error($sformatf("burst %0d was offered at cycle %0d, not right after burst %0d (cycle %0d)", k,
                         burst_offer_cycle[k], k - 1, burst_sent_cycle[k - 1]));
     gap = beat_cycle[burst_expect_first[1]] - beat_cycle[burst_expect_first[1] - 1];
     $display("note: %0d cycles between the last residual beat of swath 0 and the first of swath 1", gap);
+    commit_sweep(choice);
     check_idle_status();
     finish_run();
+  endtask
+
+  // The first beat of a replayed swath is accepted at a sweep of clk edges
+  // around the COMMIT that changes its width and offsets. Shift 0 is the first
+  // clk edge after the setup phase of the COMMIT, where the snapshot changes.
+  // Each swath must match the old or the new configuration in full, and the
+  // sweep must see both.
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST  = 6;
+
+  task automatic commit_sweep(input int choice);
+    int     pclk_edges;
+    int     current;
+    int     committed;
+    int     used;
+    int     waits;
+    longint commit_cycle;
+    bit     seen_old;
+    bit     seen_new;
+
+    pclk_edges = int'(2.0 * PCLK_HALF / clk_period);
+    current    = burst_config[choice];
+    seen_old   = 1'b0;
+    seen_new   = 1'b0;
+    for (int shift = SWEEP_FIRST; shift <= SWEEP_LAST; shift++) begin
+      stage = $sformatf("COMMIT sweep at shift %0d", shift);
+      committed = current == burst_config[choice] ? burst_alt_config[choice] : burst_config[choice];
+      write_config(committed);
+      wait_status(TRANSFER_OPEN, 32'd0, 40, "the transfer to close before the timed COMMIT");
+
+      replay_burst(choice);
+      expect_index  = burst_expect_first[choice];
+      expect_end    = expect_index + burst_expect_count[choice];
+      choice_offset = burst_alt_first[choice] - burst_expect_first[choice];
+      choice_match  = 2'b11;
+      choice_on     = 1'b1;
+      send_burst(choice, 1'b0);
+      fork
+        commit(waits);
+        begin
+          @(posedge pclk);
+          commit_cycle = cycle + pclk_edges + 1;
+          repeat (pclk_edges + shift) @(posedge clk);
+          burst_gate[choice] = 1'b1;
+        end
+      join
+      wait_output(choice);
+      choice_on = 1'b0;
+
+      if (burst_take_cycle[choice] != burst_offer_cycle[choice] + 1)
+        error($sformatf("first beat of the sweep at shift %0d offered at cycle %0d, accepted at cycle %0d",
+                        shift, burst_offer_cycle[choice], burst_take_cycle[choice]));
+      if (choice_match != 2'b00) begin
+        used = choice_match[0] ? burst_config[choice] : burst_alt_config[choice];
+        seen_new |= used == committed;
+        seen_old |= used != committed;
+        $display("note: first beat %0d cycles after the COMMIT edge, swath took the %s configuration",
+                 burst_take_cycle[choice] - commit_cycle, used == committed ? "new" : "old");
+      end
+      current = committed;
+    end
+    if (!seen_old || !seen_new)
+      error($sformatf("the COMMIT sweep saw old %0d new %0d, so it does not straddle the transfer",
+                      seen_old, seen_new));
   endtask
 
   // rst_n alone and presetn alone in mid-traffic
@@ -1053,6 +1192,18 @@ module srs_tb;
     $display("note: COMMIT during the open transfer waited %0d pclk cycles", waits);
     wait_status(TRANSFER_OPEN, 32'd0, 40, "the transfer to close");
     check_visible_config(2);
+
+    // The bus rests after a COMMIT with its address, write and data lines
+    // held, as a master may leave them. The commit is taken once, so the
+    // transfer closes and stays closed.
+    stage = "idle bus after a COMMIT";
+    for (int idle = 40; idle <= 46; idle += 3) begin
+      commit(waits);
+      wait_pclk(idle);
+      apb_check(ADDR_STATUS, TRANSFER_OPEN, 32'd0);
+      wait_pclk(20);
+      apb_check(ADDR_STATUS, TRANSFER_OPEN, 32'd0);
+    end
 
     // The swath uses the last commit, then beats after it are dropped
     send_burst(2, 1'b1);
