@@ -81,3 +81,24 @@ The cases of the second reading are listed below.
    S4     serious   the order of residual beats within a group is  order fixed as row i of tiles 0 to 7, then row     every run checks the order
                     not defined                                    i+1 (specification 2.6)
    =====  ========  =============================================  ==================================================  ===================================
+
+3. Known weaknesses
+===================
+
+Two mutants of the signoff mutant draw (seed of the default draw, commit
+8c935ec) survive the bench, and no test at the ports can see them. They are
+listed here as weaknesses of the verification.
+
+.. table:: Mutants that no port shows
+
+   ==========  ==============================================  ==================================================
+   Mutant      Change                                          Reason no port shows it
+   ==========  ==============================================  ==================================================
+   15          slot 3 of tile 3's patch store loads its copy   the mutant changes slot 3 only while the averager
+               input on every shift (srs_patch_store.sv)       rotates the store, after each row has been read,
+                                                               and the first pass of the next group copies all
+                                                               eight rows again before the next read
+   20          tile 4's clock gate test enable stuck at 1      the gate closes only while tile 4 gets no controls
+               (srs_clock_gate.sv)                             and no reads, so the extra edges find its state
+                                                               idle and only power differs
+   ==========  ==============================================  ==================================================
