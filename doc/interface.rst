@@ -124,6 +124,9 @@ every accepted block row gives one residual. ``m_axis_res_tdata``,
 ``tuser`` and ``tlast`` hold while ``m_axis_res_tvalid`` is high and
 ``m_axis_res_tready`` is low. Back-pressure of any length stalls the search
 without loss. ``m_axis_res_tvalid`` is low while ``rst_n`` is asserted.
+``m_axis_res_tuser`` and ``m_axis_res_tlast`` are 0 from the first ``clk``
+edge of a ``rst_n`` reset until the first beat is offered, so that no control
+output of the stream is unknown after reset.
 
 4. Registers
 ============

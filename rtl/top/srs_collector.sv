@@ -325,6 +325,15 @@ module srs_collector
   always_ff @(posedge clk) begin
     if (output_load) begin
       m_axis_res_tdata <= buffer[read_pointer];
+    end
+  end
+
+  // Stream flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_res_tuser <= 1'b0;
+      m_axis_res_tlast <= 1'b0;
+    end else if (output_load) begin
       m_axis_res_tuser <= (output_beat == 6'd0) & descriptor_swath_first[descriptor_read];
       m_axis_res_tlast <= output_group_end & descriptor_swath_last[descriptor_read];
     end
