@@ -65,10 +65,16 @@ source flow/$level.cfg.tcl
 # OpenROAD sessions
 # ============================================================================
 
+# One corner loads as the default scene, several as named scenes.
 proc read_kit {corners} {
     global tech_lef macro_lefs macro_libs threads
     set_thread_count $threads
     source $::platform/liberty_suppressions.tcl
+
+    # The kit's RVT FF file is a later release than the SS one, and splits the
+    # XOR arcs differently. The timer warns on every such cell, so it is quiet.
+    suppress_message STA 1111
+
     read_lef $tech_lef
     foreach flavour $::vt_flavours {
         read_lef $::lef_dir/asap7sc7p5t_28_[dict get $::vt_tags $flavour]_1x_220121a.lef
@@ -76,19 +82,23 @@ proc read_kit {corners} {
     foreach lef $macro_lefs {
         read_lef $lef
     }
+    set options {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     foreach corner $corners {
-        foreach lib [cell_libs $corner] {
-            read_liberty $lib
+        if {[llength $corners] > 1} {
+            set options [list -corner $corner]
         }
-        foreach lib [dict get $macro_libs $corner] {
-            read_liberty $lib
+        foreach lib [concat [cell_libs $corner] [dict get $macro_libs $corner]] {
+            read_liberty {*}$options $lib
         }
     }
 }
 
-proc load_checkpoint {stage sdc} {
+proc load_checkpoint {stage sdc {corners {SS}}} {
     global build
-    read_kit {SS}
+    read_kit $corners
     read_db $build/$stage.odb
     read_sdc $sdc
     source $::platform/setRC.tcl
@@ -138,4 +148,56 @@ proc report_cells {stage} {
     puts $handle $line
     close $handle
     return $counts
+}
+
+# ============================================================================
+# Timing reports
+# ============================================================================
+
+# Worst setup slack, setup TNS and worst hold slack of each corner, in ps
+proc corner_slacks {corners} {
+    set figures {}
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        dict set figures $corner [list \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    return $figures
+}
+
+# Paths, limits, skew and area of a stage at each corner, and one summary line
+proc report_stage_timing {stage corners title} {
+    global build
+    set file $build/$stage.timing.txt
+    set handle [open $file w]
+    puts $handle $title
+    close $handle
+
+    foreach corner $corners {
+        report_checks -path_delay max -scenes $corner -fields {slew cap fanout} -digits 1 >> $file
+        report_checks -path_delay min -scenes $corner -fields {slew cap fanout} -digits 1 >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+    set line "$stage:"
+    foreach corner $corners {
+        sta::redirect_string_begin
+        report_clock_latency -scenes $corner -digits 1
+        set latency [sta::redirect_string_end]
+        set handle [open $file a]
+        puts $handle "Clock latency at $corner, early and late\n$latency"
+        close $handle
+        lassign {? ? ?} early late skew
+        regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $latency -> early late skew
+        lassign [dict get [corner_slacks [list $corner]] $corner] wns tns hold
+        append line [format " %s WNS %.1f TNS %.1f hold %.1f latency %s to %s skew %s ps," \
+            $corner $wns $tns $hold $early $late $skew]
+    }
+    report_design_area >> $file
+    puts [string trimright $line ,]
+    set handle [open $file a]
+    puts $handle [string trimright $line ,]
+    close $handle
 }

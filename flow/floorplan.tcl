@@ -183,5 +183,6 @@ foreach pin $pins {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
 
+source flow/checks.tcl
 report_cells floorplan
 save_checkpoint floorplan

@@ -95,5 +95,6 @@ set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "place: WNS %.1f ps, TNS %.1f ps, target %d ps, %d failing unit pairs" $wns $tns $setup_target_ps $failing]
 
+source flow/checks.tcl
 save_checkpoint place
 write_def $build/place.def

@@ -62,3 +62,32 @@ set place_density   0.68
 set setup_margin_ps 10
 set setup_target_ps -50
 set unit_watch_ps   50
+
+# Timing repair after placement, setup at SS and hold at both. The margin is
+# kept for flat timing at the top. Global route estimates FF hold up to 5 ps
+# better than extraction does, so the repair there aims that much higher.
+set repair_corners    {SS FF}
+set hold_margin_ps    5
+set hold_allowance_ps 5
+
+# Clock tree
+set clock_root_buffer  BUFx12f_ASAP7_75t_$primary_tag
+set clock_buffers      [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag]
+set clock_wire_layer   M5
+set clock_cluster_size 20
+set clock_cluster_um   40
+
+# Routing: layer, share of tracks held back in global routing
+set route_adjustments {
+    {M2 0.50}
+    {M3 0.30}
+    {M4 0.25}
+    {M5 0.25}
+}
+
+# Final: fill of every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_[dict get $vt_tags $flavour] FILLERxp5_ASAP7_75t_[dict get $vt_tags $flavour]
+}
+set rcx_rules  $platform/rcx_patterns.rules

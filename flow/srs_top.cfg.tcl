@@ -3,18 +3,22 @@
 # ============================================================================
 
 # Design
-set design     srs_top
-set black_box  {srs_tile}
-set bank_lef   $lef_dir/fakeram_256x64.lef
-set bank_lib   $lib_dir/fakeram_256x64.lib
-set tile_lef   $build/../srs_tile/abstract/srs_tile.lef
-set tile_lib   $build/../srs_tile/abstract/srs_tile.lib
-set macro_lefs [list $bank_lef $tile_lef]
-set macro_libs [list SS [list $bank_lib $tile_lib] TT [list $bank_lib] FF [list $bank_lib]]
-set synth_libs [list $bank_lib]
-set sdc_func   constraints/srs_top.sdc
-set sdc_shift  constraints/srs_top.shift.sdc
-set period_ps  1000
+set design        srs_top
+set black_box     {srs_tile}
+set bank_lef      $lef_dir/fakeram_256x64.lef
+set bank_lib      $lib_dir/fakeram_256x64.lib
+set tile_views    $build/../srs_tile/views
+set tile_lef      $tile_views/srs_tile.lef
+set macro_lefs    [list $bank_lef $tile_lef]
+set macro_libs    {}
+foreach corner {SS TT FF} {
+    dict set macro_libs $corner [list $bank_lib $tile_views/srs_tile_$corner.lib]
+}
+set synth_libs    [list $bank_lib]
+set sdc_func      constraints/srs_top.sdc
+set sdc_shift     constraints/srs_top.shift.sdc
+set period_ps     1000
+set apb_period_ps 10000
 
 # Synthesis
 set clock_gate_min_flops 4
@@ -48,16 +52,34 @@ set pin_order {
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 
-# Power grid: layer, width, spacing, pitch, offset
+# Bumps: pitch, pad size and the centre of the south-west bump, which centres
+# the array of 5 by 9 on the die. VDD and VSS alternate in a checkerboard,
+# with VDD at the south-west corner.
+set bump_pitch_um  50.0
+set bump_pad_um    16.0
+set bump_origin_um {27.008 19.78}
+set bump_columns   5
+set bump_rows      9
+
+# Power grid: layer, width, spacing, pitch, offset. Each M8 and M9 pair is
+# centred on a row or column of bumps or midway between two, so every pad
+# covers one strap of each net on both layers. The generator centres a pair's
+# first strap on the offset from the core and the second a width and a
+# spacing further on.
 set grid_pin_layer M9
 set grid_rails     {M1 M2}
-set grid_straps {
-    {M5 0.12  0.072 5.4  0.300}
-    {M6 0.288 0.096 5.4  0.513}
-    {M7 0.544 0.128 10.8 2.0}
-    {M8 1.6   1.0   25.0 5.0}
-    {M9 1.6   1.0   25.0 5.0}
-}
+set top_strap_um   1.6
+set top_space_um   1.0
+set pair_offset_um [expr {$core_margin_um + ($top_strap_um + $top_space_um) / 2}]
+set grid_straps [list \
+    {M5 0.12  0.072 5.4  0.300} \
+    {M6 0.288 0.096 5.4  0.513} \
+    {M7 0.544 0.128 10.8 2.0} \
+    [list M8 $top_strap_um $top_space_um [expr {$bump_pitch_um / 2}] \
+        [format %.3f [expr {fmod([lindex $bump_origin_um 1] - $pair_offset_um, $bump_pitch_um / 2)}]]] \
+    [list M9 $top_strap_um $top_space_um [expr {$bump_pitch_um / 2}] \
+        [format %.3f [expr {fmod([lindex $bump_origin_um 0] - $pair_offset_um, $bump_pitch_um / 2)}]]] \
+]
 
 # Connections: layers and cut pitch. The cut pitches keep the V6 and V8 arrays
 # apart by the deck's spacing, which the generator's defaults break.
@@ -79,3 +101,41 @@ set place_density   0.40
 set setup_margin_ps 10
 set setup_target_ps -50
 set unit_watch_ps   50
+
+# Timing repair after placement, setup at SS and hold at both, with the tile's
+# margins and allowance
+set repair_corners    {SS FF}
+set hold_margin_ps    5
+set hold_allowance_ps 4
+
+# Clock tree. Clock gates are clustered apart from the registers. The tile
+# trunk is delayed one buffer at a time until the tiles' registers are within
+# the tolerance of the spine's.
+set clock_root_buffer       BUFx12f_ASAP7_75t_$primary_tag
+set clock_buffers           [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag]
+set clock_wire_layer        M5
+set clock_cluster_size      20
+set clock_cluster_um        40
+set clock_gate_cluster_size 10
+set clock_gate_cluster_um   60
+set clock_line_buffer       BUFx12f_ASAP7_75t_$primary_tag
+set line_repeater_um        75
+set trunk_delay_buffer      BUFx4_ASAP7_75t_$primary_tag
+set trunk_tolerance_ps      10
+
+# Routing: layer, share of tracks held back in global routing
+set route_adjustments {
+    {M2 0.50}
+    {M3 0.30}
+    {M4 0.25}
+    {M5 0.25}
+    {M6 0.20}
+    {M7 0.20}
+}
+
+# Final: fill of every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_[dict get $vt_tags $flavour] FILLERxp5_ASAP7_75t_[dict get $vt_tags $flavour]
+}
+set rcx_rules $platform/rcx_patterns.rules

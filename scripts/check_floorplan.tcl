@@ -50,8 +50,14 @@ odb::read_db $db $layout_file
 set block [[$db getChip] getBlock]
 set units [$block getDbUnitsPerMicron]
 
+# The level's settings build on the kit section of flow/common.tcl, which
+# sources them in turn.
 namespace eval settings {
-    source $::config_file
+    set ::env(LEVEL) srs_tile
+    if {![info exists ::env(BUILD_DIR)]} {
+        set ::env(BUILD_DIR) build/srs_tile
+    }
+    source flow/common.tcl
 }
 
 set limits {}

@@ -1,0 +1,86 @@
+# ============================================================================
+# cts.tcl : clock tree, repair at both corners, legal placement
+# ============================================================================
+
+source flow/common.tcl
+
+load_checkpoint place $sdc_func $repair_corners
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Scan stitching moves each scan_out port onto its chain's end. The buffer that
+# synthesis put on the port, and the tie behind it, stay on the port's old net
+# with nothing to drive, and the written netlist would give the port two
+# drivers. Buffers and ties without a load are removed, buffers first.
+set block [ord::get_db_block]
+set removed 0
+foreach pattern {BUF* TIE*} {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "cts: $removed buffers and ties without a load removed"
+
+# The platform's clock wire figure is an average over all layers. The tree is
+# routed on M4 and M5, and M5 has under half that resistance, so the estimate
+# takes M5's.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_um -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_cts -out_file $build/cts.tree.txt
+
+# Port budgets count from the tree's mean arrival once it is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts.tree $repair_corners "Clock tree of $design before repair, [join $repair_corners { and }], [file tail $sdc_func]"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_cells cts
+report_stage_timing cts $repair_corners "Clock tree of $design after repair, [join $repair_corners { and }], [file tail $sdc_func]"
+
+save_checkpoint cts

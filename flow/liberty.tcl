@@ -1,0 +1,23 @@
+# ============================================================================
+# liberty.tcl : timing view of the routed tile at one corner
+# ============================================================================
+
+source flow/common.tcl
+
+# Each corner gets a session of its own. With several loaded, every view would
+# take the slow corner's clock-to-output, which hides hold at the top.
+set corner $::env(VIEW_CORNER)
+read_kit [list $corner]
+read_db $build/final.odb
+read_spef $build/final.spef
+
+# The view is timed from the propagated clock alone. A driving cell on the
+# clock port would be counted into every arc, and uncertainty and derates
+# belong to the top.
+create_clock -name clk -period $period_ps [get_ports clk]
+set_propagated_clock [all_clocks]
+
+file mkdir $build/views
+set view $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view.part
+file rename -force $view.part $view

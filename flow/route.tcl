@@ -1,0 +1,74 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas and detailed route
+# ============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint cts $sdc_func $repair_corners
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach adjustment $route_adjustments {
+    set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Without -allow_congestion the router stops on any overflow (GRT-0116), so
+# every later step starts from a route with none.
+global_route -congestion_iterations 100 -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing route.global $repair_corners "Global route of $design before repair, [join $repair_corners { and }], [file tail $sdc_func]"
+
+# Repair on global route parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_allowance_ps}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage_timing route.repair $repair_corners "Global route of $design after repair, [join $repair_corners { and }], [file tail $sdc_func]"
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's LEFs give no antenna rules and no diode cell, so the repair has
+# nothing to insert. The check still runs, and a violation stops the stage.
+repair_antennas -iterations 5
+check_antennas -report_file $build/route.antenna.txt
+set antenna_nets [ant::antenna_violation_count]
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_cells route
+set line [format "route: global route overflow 0, %d antenna nets, %d routing violations" $antenna_nets $violations]
+puts $line
+set handle [open $build/route.summary.txt w]
+puts $handle $line
+close $handle
+
+# A route with violations is kept for inspection under another name, so that
+# make does not take it for the stage's result.
+if {$violations > 0 || $antenna_nets > 0} {
+    write_db $build/route.failed.odb
+    error "route: $violations routing violations and $antenna_nets antenna nets remain"
+}
+save_checkpoint route
