@@ -23,6 +23,7 @@ first column.
    r02_top_place_e4.rst            srs_top     d1cb0d6   placement  -178.4    -476.5     --        --     4,981
    r03_tile_place.rst              srs_tile    a0d638b   placement  +158.2    0.0        +16.4     --     4,103
    r04_top_place.rst               srs_top     a0d638b   placement  +29.8     0.0        +11.9     --     5,170
+   r05_tile_final.rst              srs_tile    96ba1b7   final      +107.8    0.0        +3.1      0      4,485
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
