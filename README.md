@@ -9,8 +9,10 @@ of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
 <img src="doc/images/srs_top_place_small.png" width="150" alt="srs_top placed, eight tile abstracts around the spine">
 
-The design is **not signed off**. Both levels are placed at full size at
-1.0 GHz. Clock trees, routing, GDS and the sign-off runs are the next stage.
+The design is **not signed off**. The tile (`srs_tile`) is routed, streamed to
+GDS with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
+(run r05). The top (`srs_top`) is placed at full size at 1.0 GHz against the
+routed tile's views. Its clock tree, routing, GDS and sign-off run are open.
 
 ## Targets and results
 
@@ -19,34 +21,39 @@ figure, with the run that measured it. Records of the runs are in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | tile +158.2 ps, top +29.8 ps of setup slack after placement, ideal clock | r03, r04 (a0d638b) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, every check at SS and FF in func and shift | r05 (96ba1b7) |
+| Sign-off, top | SIGNOFF PASS | not yet run beyond lock, design, bench, mutants and the early checks | |
+| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +107.8 ps setup slack, routed and extracted | r05 (96ba1b7) |
+| Clock `clk`, top | as above | +29.8 ps after placement, ideal clock | r04 (a0d638b) |
 | Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met after placement, ideal clock | r04 (a0d638b) |
-| Hold | 8 ps uncertainty at SS and FF | tile +16.4 ps, top +11.9 ps at SS, ideal clock; FF not yet timed | r03, r04 (a0d638b) |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | constrained; `signoff run --early` passes at both levels | a0d638b |
-| Clock skew | at most 100 ps through the hierarchy | not yet measured (no clock tree) | |
-| SLVT share | at most 35% at each level | tile 6.8%, top 6.9% of placed cells | r03, r04 (a0d638b) |
-| Static IR drop | at most 3% per rail at 1.25 times full load | not yet measured | |
-| Idle power | at most 15% of full load | not yet measured | |
-| 512-pixel power | at most 60% of full load | not yet measured | |
+| Hold, tile | 8 ps uncertainty at SS and FF | +14.7 ps at SS, +3.1 ps at FF, extracted | r05 (96ba1b7) |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | tile passes sign-off; top passes `signoff run --early` | r05, a0d638b |
+| Clock skew | at most 100 ps through the hierarchy | tile alone 49.8 ps among its registers; top not yet measured | r05 (96ba1b7) |
+| SLVT share | at most 35% at each level | tile 6.0% (final), top 6.9% (placed) | r05, r04 |
+| Static IR drop | at most 3% per rail at 1.25 times full load | tile 0.25% of its 0.5% share; top not yet measured | r05 (96ba1b7) |
+| Idle power | at most 15% of full load | 11.0% (placed top, estimated parasitics) | `make check-power-ratio` (96ba1b7) |
+| 512-pixel power | at most 60% of full load | 59.9% (placed top, estimated parasitics) | `make check-power-ratio` (96ba1b7) |
 | Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.019 | bench workload (8c935ec) |
 | Size | about 201,000 cells | 249,354 synthesized cells at E = 3 (8 x 27,155 + 32,114) | r01 (8c935ec) |
-| Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% | r03 (a0d638b) |
+| Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% placed | r03 (a0d638b) |
 | Tile channels | at most 12 um | 10 um | r04 (a0d638b) |
-| Sign-off | SIGNOFF PASS at both levels | not yet run beyond lock, design, bench and mutants | |
 
 ## Status
 
 Closed: the specification (doc/specification.rst), the interface
-(doc/interface.rst), the review findings and their cover
-(doc/design_review.rst), the reference model, the full RTL at E = 3, the
-self-checking bench (nine runs, all passing), mutants over the bar, and
-placement of both levels within the target.
+(doc/interface.rst), the floorplan (doc/floorplan.rst), the review findings
+and their cover (doc/design_review.rst), the reference model, the full RTL at
+E = 3, the self-checking bench (nine runs, all passing), mutants over the bar,
+coverage over 90%, the tile from RTL to GDS and views with SIGNOFF PASS, and
+the top's placement within the target.
 
-Open: clock trees, routing, GDS, hand-off views, the full `signoff` runs of
-both levels, and the project's own scripts that need a routed design (scan
-shift through every chain, flat timing and skew, power ratios, summed IR
-drop). Mutant survivors that no port can show are listed in
-doc/design_review.rst.
+Open: the top's clock tree, routing, GDS, views and sign-off run; the
+project's own scripts that need the routed top (scan shift through the top's
+own chains, flat timing and skew across the hierarchy, summed IR drop); the
+FF hold margin of the tile (+3.1 ps against the 5 ps the flow aims at for
+flat timing); and the RTL freeze. The own scripts are `make checks`; `make
+checks-fault` shows each of them failing on a bad input. Mutant survivors
+that no port can show are listed in doc/design_review.rst.
 
 ## Test command
 
@@ -56,7 +63,9 @@ CI runs `.ci/run`, which installs what it needs and calls
 
 This runs the model's self-tests, `signoff lock`, `signoff run` with lock,
 design, bench and mutants on the top, the tile's flow through placement with
-the floorplan check, and `signoff run --early` on both levels.
+the floorplan check and the flow's own checks (each also on its fault case),
+and `signoff run --early` on the placed tile and on the top's synthesized
+netlist. It closes with a line `ci: N passed, N failed`.
 
 ## Tools
 
@@ -72,8 +81,13 @@ Each level is built stage by stage, with a checkpoint after each stage in
 build/LEVEL/. A stage reruns only when the content of its inputs changes.
 
     make tile-synth tile-floorplan tile-pdn tile-place
+    make tile-cts tile-route tile-final tile-gds tile-views
     make top-synth top-floorplan top-pdn top-place
     make cells            # cell counts at ENGINES = 3, 4 and 5
+    make checks           # the project's own sign-off scripts
+
+Sign-off of a level is `signoff run signoff/srs_tile.toml` (then
+`signoff/srs_top.toml`), with its report in build/signoff/LEVEL/.
 
 ## Repository
 
