@@ -108,9 +108,11 @@ set repair_corners    {SS FF}
 set hold_margin_ps    5
 set hold_allowance_ps 4
 
-# Clock tree. Clock gates are clustered apart from the registers. The tile
-# trunk is delayed one buffer at a time until the tiles' registers are within
-# the tolerance of the spine's.
+# Clock tree. Clock gates are clustered apart from the registers. The macro
+# lines are delayed one buffer at a time until the tiles' registers are within
+# the tolerance of the spine's, and each bank leads the registers that drive
+# it. The bank's line leaves the spine's tree at the port, so the lead covers
+# its hold of 55 ps and the 5% derate on both clock paths.
 set clock_root_buffer       BUFx12f_ASAP7_75t_$primary_tag
 set clock_buffers           [list BUFx4_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12f_ASAP7_75t_$primary_tag]
 set clock_wire_layer        M5
@@ -119,6 +121,8 @@ set clock_cluster_um        40
 set clock_gate_cluster_size 10
 set clock_gate_cluster_um   60
 set clock_line_buffer       BUFx12f_ASAP7_75t_$primary_tag
+set clock_pin_buffer        BUFx12f_ASAP7_75t_$primary_tag
+set bank_lead_ps            100
 set line_repeater_um        75
 set trunk_delay_buffer      BUFx4_ASAP7_75t_$primary_tag
 set trunk_tolerance_ps      10

@@ -21,17 +21,44 @@ proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# Mean clock arrival at the flops of a clock, late, in ps
-proc register_arrival {clock} {
+# Mean clock arrival at a list of flop clock pins
+proc mean_arrival {pins} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin $pins {
         if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
             set sum [expr {$sum + [clock_arrival $pin]}]
             incr count
         }
     }
-    return [expr {$sum / $count}]
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# A buffer placed by hand, in um
+proc place_buffer {name master net_in net_out x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $net_in
+    [$buffer findITerm Y] connect $net_out
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+}
+
+# A delay buffer in front of input pins of one net, placed at x and y in um.
+# Returns the buffer's input, which then stands for those pins.
+proc delay_pins {pins name x y} {
+    global trunk_delay_buffer
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    set source [[lindex $pins 0] getNet]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    place_buffer ${name}_delay $trunk_delay_buffer $source $net $x $y
+    return [[[ord::get_db_block] findInst ${name}_delay] findITerm A]
 }
 
 # ============================================================================
@@ -40,10 +67,9 @@ proc register_arrival {clock} {
 
 # The tree builder puts every clock gate on one macro tree. The tile gates
 # there drove the tiles' own 250 ps of tree so late that balancing pushed the
-# spine's registers to 780 ps, and the banks would be clocked apart from the
+# spine's registers to 780 ps, and the banks were clocked apart from the
 # registers that feed them. Both kinds of gate leave the root before the tree
-# is built. Each tile gate moves next to its tile's clock pin, so that it
-# drives a short wire only.
+# is built. Each tile gate moves next to its tile's clock pin.
 set tile_gates {}
 set bank_gates {}
 foreach inst [$block getInsts] {
@@ -58,10 +84,10 @@ foreach inst [$block getInsts] {
     }
     [$gate findITerm CLK] disconnect
     if {$master eq "fakeram_256x64"} {
-        lappend bank_gates $gate
+        lappend bank_gates [list $gate [$inst getName]]
         continue
     }
-    lappend tile_gates $gate
+    lappend tile_gates [list $gate [$inst getName]]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
@@ -89,55 +115,35 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Nets of the tree that no clock gate follows, from the clock port down
+# A gate alone gave a macro's clock pin a slew of 150 ps (tile) and 450 ps
+# (bank), so each drives a buffer at the pin.
+foreach item [concat $tile_gates $bank_gates] {
+    lassign $item gate macro
+    set output [[$gate findITerm GCLK] getNet]
+    lassign [[[$block findInst $macro] findITerm clk] getAvgXY] found pin_x pin_y
+    set name [string map {\\ {} [ _ ] {} . _} $macro]
+    insert_buffer -buffer_cell $clock_pin_buffer -net [$output getName] -buffer_name clock_pin_$name \
+        -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]]
+}
+
+# Loads of the clock port's net, which the spine's delay buffers go in front of
 set root [[$block findBTerm clk] getNet]
-set free_nets [list $root]
-for {set index 0} {$index < [llength $free_nets]} {incr index} {
-    foreach iterm [[lindex $free_nets $index] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [$inst getSourceType] eq "TIMING" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-            set output [[$inst getFirstOutput] getNet]
-            if {$output ne "NULL" && [lsearch -exact $free_nets $output] < 0} {
-                lappend free_nets $output
-            }
-        }
-    }
-}
-
-# Banks: each gate on the nearest leaf of those nets that clocks registers
-set leaves {}
-foreach net $free_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list $net {*}[lrange [[$net getFirstOutput] getAvgXY] 1 2]]
-            break
-        }
-    }
-}
-if {![llength $leaves]} {
-    error "cts: no net of the tree clocks registers without a clock gate"
-}
-foreach gate $bank_gates {
-    lassign [[$gate findITerm CLK] getAvgXY] found x y
-    set best [lindex [lsort -integer -index 3 [lmap leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        list $net $leaf_x $leaf_y [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    }]] 0]
-    [$gate findITerm CLK] connect [lindex $best 0]
-    puts [format "cts: %s on %s, %.1f um from its driver" [$gate getName] [[lindex $best 0] getName] \
-        [expr {double([lindex $best 3]) / $units}]]
-}
+set spine_loads [lmap iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+}]
 
 # ============================================================================
-# Tile clock lines
+# Macro clock lines
 # ============================================================================
 
-# Each tile gate gets a buffered line of its own from a root buffer at the
-# clock port, and a buffer at the tile's clock pin, since the gate alone gave
-# the pin a slew of 150 ps. A tile's registers are clocked its Liberty's clock
-# tree path after its clock pin. The spine's tree is delayed at its root until
-# the latest tile meets the mean of its registers, and then each line until its
-# tile does, at the slow corner.
+# Each gate gets a buffered line of its own from a root buffer at the clock
+# port. The registers of a tile are clocked its Liberty's clock tree path after
+# its clock pin, and are to meet the mean of the spine's registers. A bank is
+# to lead the registers that drive it, which eases its hold. Hanging the banks
+# on the register tree instead, up to where they led, slowed that tree by
+# 150 ps. The spine's tree is delayed at its root until the latest macro meets
+# its target, and then each line until its macro does, at the slow corner.
 set handle [open $tile_views/srs_tile_$balance_corner.lib]
 set liberty [read $handle]
 close $handle
@@ -147,71 +153,30 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+
 }
 set tile_tree [expr {($rise + $fall) / 2}]
 
-proc place_buffer {name master net_in net_out x y} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$buffer findITerm A] connect $net_in
-    [$buffer findITerm Y] connect $net_out
-    $buffer setSourceType TIMING
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-}
-
-# A delay buffer in front of input pins of one net, near the clock port.
-# Returns the buffer's input, which then stands for those pins.
-proc delay_pins {pins name} {
-    global trunk_delay_buffer trunk_x trunk_y
-    set source [[lindex $pins 0] getNet]
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    place_buffer ${name}_delay $trunk_delay_buffer $source $net $trunk_x $trunk_y
-    return [[[ord::get_db_block] findInst ${name}_delay] findITerm A]
-}
-
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x  [expr {double([$port_box xMin]) / $units}]
 set trunk_y  [expr {double([$port_box yMax]) / $units + $core_margin_um}]
-set spine_loads [lmap iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-}]
-estimate_parasitics -placement
-set gated_tiles {}
-foreach gate $tile_gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set pin    [$output get1stSignalInput 0]
-    set tile   [[$pin getInst] getName]
-    lappend gated_tiles [list $gate $tile]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell $clock_line_buffer -net [$output getName] -buffer_name tile_clock_pin_$tile \
-        -location [list [expr {double([lindex [$gate getLocation] 0]) / $units}] [expr {double($pin_y) / $units}]]
-}
-
-set trunk [odb::dbNet_create $block tile_clock]
+set trunk    [odb::dbNet_create $block macro_clock]
 $trunk setSigType CLOCK
-place_buffer tile_clock_root $clock_root_buffer $root $trunk $trunk_x $trunk_y
+place_buffer macro_clock_root $clock_root_buffer $root $trunk $trunk_x $trunk_y
 
-set lines {}
-foreach item $gated_tiles {
-    lassign $item gate tile
-
-    # Repeaters at even steps along the path up the spine, then across to
-    # the gate
+set fronts {}
+foreach item [concat $tile_gates $bank_gates] {
+    lassign $item gate macro
+    set name [string map {\\ {} [ _ ] {} . _} $macro]
     lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
     set gate_x [expr {double($gate_x) / $units}]
     set gate_y [expr {double($gate_y) / $units}]
+
+    # Repeaters at even steps along the path up the spine, then across to
+    # the gate
     set rise   [expr {abs($gate_y - $trunk_y)}]
     set length [expr {$rise + abs($gate_x - $trunk_x)}]
     set steps  [expr {max(1, int(ceil($length / $line_repeater_um)))}]
-    set net    [odb::dbNet_create $block tile_clock_$tile]
+    set net    [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
-    place_buffer tile_clock_line_$tile $clock_root_buffer $trunk $net $trunk_x $trunk_y
-    lappend lines [list $tile tile_clock_$tile]
+    place_buffer macro_clock_$name $clock_root_buffer $trunk $net $trunk_x $trunk_y
+    dict set fronts $macro [$gate findITerm CLK]
     for {set step 1} {$step < $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
         if {$along <= $rise} {
@@ -221,9 +186,9 @@ foreach item $gated_tiles {
             set x [expr {$trunk_x + ($gate_x > $trunk_x ? 1 : -1) * ($along - $rise)}]
             set y $gate_y
         }
-        set next [odb::dbNet_create $block tile_clock_${tile}_$step]
+        set next [odb::dbNet_create $block macro_clock_${name}_$step]
         $next setSigType CLOCK
-        place_buffer tile_clock_line_${tile}_$step $clock_line_buffer $net $next $x $y
+        place_buffer macro_clock_${name}_$step $clock_line_buffer $net $next $x $y
         set net $next
     }
     [$gate findITerm CLK] connect $net
@@ -232,45 +197,83 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::set_cmd_scene [sta::find_scene $balance_corner]
 
-proc latest_tile {} {
-    global lines tile_tree
-    set latest 0.0
-    foreach item $lines {
-        set latest [expr {max($latest, [clock_arrival [get_pins [lindex $item 0]/clk]] + $tile_tree)}]
-    }
-    return $latest
+# ============================================================================
+# Balance
+# ============================================================================
+
+# Registers that drive each bank
+set spine_pins [all_registers -clock clk -clock_pins]
+set bank_drivers {}
+foreach item $bank_gates {
+    set bank [lindex $item 1]
+    set drivers [get_fanin -to [get_pins -of_objects [get_cells $bank] -filter "direction == input"] \
+        -startpoints_only -flat]
+    dict set bank_drivers $bank [get_pins -quiet -of_objects [get_cells -quiet -of_objects $drivers] -filter "lib_pin_name == CLK"]
 }
 
+# Target arrival at each macro's clock pin
+proc macro_targets {} {
+    global tile_gates bank_gates spine_pins bank_drivers tile_tree bank_lead_ps
+    set targets {}
+    set spine [mean_arrival $spine_pins]
+    foreach item $tile_gates {
+        dict set targets [lindex $item 1] [expr {$spine - $tile_tree}]
+    }
+    foreach item $bank_gates {
+        set bank [lindex $item 1]
+        dict set targets $bank [expr {[mean_arrival [dict get $bank_drivers $bank]] - $bank_lead_ps}]
+    }
+    return $targets
+}
+
+# Largest lateness of any macro against its target
+proc macro_lateness {targets} {
+    set lateness -1e9
+    dict for {macro target} $targets {
+        set lateness [expr {max($lateness, [clock_arrival [get_pins $macro/clk]] - $target)}]
+    }
+    return $lateness
+}
+
+# Spine behind the latest macro
 set delays 0
-set spine [register_arrival clk]
 set front $spine_loads
-while {[latest_tile] > $spine + $trunk_tolerance_ps} {
+while {[macro_lateness [macro_targets]] > $trunk_tolerance_ps} {
     if {[incr delays] > 40} {
-        error "cts: 40 delay buffers at the spine's root still leave the tiles late"
+        error "cts: 40 delay buffers at the spine's root still leave a macro late"
     }
-    set front [list [delay_pins $front spine_clock_$delays]]
+    set front [list [delay_pins $front spine_clock_$delays $trunk_x $trunk_y]]
     estimate_parasitics -placement
-    set spine [register_arrival clk]
 }
-puts [format "cts: spine registers at %.1f ps after %d delay buffers, latest tile at %.1f ps, %s" \
-    $spine $delays [latest_tile] $balance_corner]
+set targets [macro_targets]
+puts [format "cts: spine registers at %.1f ps after %d delay buffers, %s" [mean_arrival $spine_pins] $delays $balance_corner]
 
+# Each line up to its target, one delay buffer a line and round, each at
+# the gate
 set delays 0
-foreach item $lines {
-    lassign $item tile line
-    set front [list [[$block findInst tile_clock_line_$tile] findITerm A]]
-    set step 0
-    while {[clock_arrival [get_pins $tile/clk]] + $tile_tree < $spine - $trunk_tolerance_ps} {
-        if {[incr delays] > 100} {
-            error "cts: 100 delay buffers on the tile lines still leave $tile early"
+for {set round 1} {1} {incr round} {
+    set early {}
+    dict for {macro target} $targets {
+        if {[clock_arrival [get_pins $macro/clk]] < $target - $trunk_tolerance_ps} {
+            lappend early $macro
         }
-        set front [list [delay_pins $front tile_clock_${tile}_delay_[incr step]]]
-        estimate_parasitics -placement
     }
-    puts [format "cts: %s at %.1f ps, %.1f ps with its own tree, %s" $tile [clock_arrival [get_pins $tile/clk]] \
-        [expr {[clock_arrival [get_pins $tile/clk]] + $tile_tree}] $balance_corner]
+    if {![llength $early]} {
+        break
+    }
+    if {$round > 40} {
+        error "cts: 40 delay buffers on their lines still leave [join $early {, }] early"
+    }
+    foreach macro $early {
+        set name [string map {\\ {} [ _ ] {} . _} $macro]
+        lassign [[[dict get $fronts $macro] getInst] getLocation] x y
+        dict set fronts $macro [delay_pins [list [dict get $fronts $macro]] macro_clock_${name}_delay_$round \
+            [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        incr delays
+    }
+    estimate_parasitics -placement
 }
-puts "cts: $delays delay buffers on the tile lines"
+puts "cts: $delays delay buffers on the macro lines"
 
 detailed_placement
 estimate_parasitics -placement
@@ -306,20 +309,17 @@ estimate_parasitics -placement
 report_cells cts
 report_stage_timing cts $repair_corners "Clock tree of $design after repair, [join $repair_corners { and }], [file tail $sdc_func]"
 
-# Clock arrival at each macro, and at the tiles' registers by their Liberty
+# Clock arrival at each macro against its target
+sta::set_cmd_scene [sta::find_scene $balance_corner]
 set file $build/cts.macros.txt
 set handle [open $file w]
-puts $handle "Clock arrival at the tile and bank clock pins, late, ps"
-puts $handle [format "%-36s %8s %8s" pin $balance_corner "+ tile"]
-foreach inst [lsort -dictionary [get_full_name [get_cells -filter "ref_name == srs_tile || ref_name == fakeram_256x64" *]]] {
-    set arrival [clock_arrival [get_pins $inst/clk]]
-    if {[get_property [get_cells $inst] ref_name] eq "srs_tile"} {
-        puts $handle [format "%-36s %8.1f %8.1f" $inst/clk $arrival [expr {$arrival + $tile_tree}]]
-    } else {
-        puts $handle [format "%-36s %8.1f" $inst/clk $arrival]
-    }
+puts $handle "Clock arrival at the tile and bank clock pins at $balance_corner against the balance, late, ps"
+puts $handle [format "%-36s %8s %8s" pin arrival target]
+dict for {macro target} [macro_targets] {
+    puts $handle [format "%-36s %8.1f %8.1f" $macro/clk [clock_arrival [get_pins $macro/clk]] $target]
 }
-puts $handle [format "%-36s %8.1f" "spine registers, mean" [register_arrival clk]]
+puts $handle [format "%-36s %8.1f" "spine registers, mean" [mean_arrival $spine_pins]]
+puts $handle [format "%-36s %8.1f" "tile clock tree path" $tile_tree]
 close $handle
 foreach corner $repair_corners {
     report_clock_latency -scenes $corner -include_internal_latency -digits 1 >> $file

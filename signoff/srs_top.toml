@@ -2,7 +2,7 @@
 # srs_top.toml : sign-off configuration of the spine and top
 # ============================================================================
 
-include = "signoff/srs_top.limits.toml"
+include = ["signoff/srs_top.limits.toml", "signoff/srs_top.bumps.toml"]
 design  = "designs/srs_top.json"
 patience = 4
 
