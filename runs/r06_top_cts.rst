@@ -7,7 +7,8 @@ r06 First clock tree of the top
 ===================================
 
 The top was placed again against the routed tile's views (r05) and given its
-first clock tree with flow/srs_top.cts.tcl. The tree delays the spine's
+first clock tree with flow/srs_top.cts.tcl, in working versions that
+preceded the script of commit c8f97a9. The tree delays the spine's
 registers to the tiles' clock arrival, because each tile adds about 250 ps of
 its own tree behind its pin. The bank and tile clock gates were held off the
 tree and hung on its leaves afterwards. The tool lines read::

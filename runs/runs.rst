@@ -24,7 +24,7 @@ first column.
    r03_tile_place.rst              srs_tile    a0d638b   placement  +158.2    0.0        +16.4     --     4,103
    r04_top_place.rst               srs_top     a0d638b   placement  +29.8     0.0        +11.9     --     5,170
    r05_tile_final.rst              srs_tile    96ba1b7   final      +107.8    0.0        +3.1      0      4,485
-   r06_top_cts.rst                 srs_top     9a8882f   cts        -280.1    -3,221     -3.7      --     6,075
+   r06_top_cts.rst                 srs_top     c8f97a9   cts        -280.1    -3,221     -3.7      --     6,075
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
