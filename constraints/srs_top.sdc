@@ -72,9 +72,8 @@ set_output_delay {*}$pclk_outside -min 0    $apb_outputs
 # Test
 # ============================================================================
 
-# The test ports are held at 0 in functional use. scan_en and test_mode stay
-# free, so that the flow also times and repairs the shift paths. The chains get
-# the pixel budget, and chain 18, which runs on pclk, the APB budget.
+# The test ports are held at 0 in functional use. The chains get the pixel
+# budget, and chain 18, which runs on pclk, the APB budget.
 set clk_scan_in  {}
 set clk_scan_out {}
 for {set bit 0} {$bit < 18} {incr bit} {
@@ -91,17 +90,19 @@ set_input_delay  {*}$pclk_outside -min 0    [get_ports {scan_in[18]}]
 set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[18]}]
 set_output_delay {*}$pclk_outside -min 0    [get_ports {scan_out[18]}]
 
-# Functional sign-off holds scan_en and test_mode at 0. The flow leaves them
-# free so that it also repairs the shift paths, and gives them 10 ns because
-# they change only between shift and capture.
-set test_controls [get_ports {scan_en test_mode}]
+# Functional sign-off holds scan_en and test_mode at 0. The flow holds
+# test_mode too, since with it free the reset synchronizers' bypass gives
+# rst_n a path to s_axis_pix_tready. It leaves scan_en free, so that it also
+# repairs the shift paths, and gives it 10 ns because it changes only between
+# shift and capture.
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 $test_controls
+    set_case_analysis 0 [get_ports scan_en]
 } else {
-    set_multicycle_path 10 -setup -end -from $test_controls -to [get_clocks clk]
-    set_multicycle_path 9  -hold  -end -from $test_controls -to [get_clocks clk]
-    set_multicycle_path 2  -setup -end -from $test_controls -to [get_clocks pclk]
-    set_multicycle_path 1  -hold  -end -from $test_controls -to [get_clocks pclk]
+    set_multicycle_path 10 -setup -end -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 9  -hold  -end -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 2  -setup -end -from [get_ports scan_en] -to [get_clocks pclk]
+    set_multicycle_path 1  -hold  -end -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ============================================================================

@@ -57,7 +57,7 @@ set clock_layers  {M4 M7}
 # with VDD at the south-west corner.
 set bump_pitch_um  50.0
 set bump_pad_um    16.0
-set bump_origin_um {27.008 19.78}
+set bump_origin_um {27.008 19.915}
 set bump_columns   5
 set bump_rows      9
 
@@ -126,6 +126,7 @@ set bank_lead_ps            100
 set line_repeater_um        75
 set trunk_delay_buffer      BUFx4_ASAP7_75t_$primary_tag
 set trunk_tolerance_ps      10
+set group_step_ps           30
 
 # Routing: layer, share of tracks held back in global routing
 set route_adjustments {

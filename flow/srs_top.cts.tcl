@@ -34,7 +34,8 @@ proc mean_arrival {pins} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
-# A buffer placed by hand, in um
+# A buffer placed by hand, in um. Its name must differ from every net's, or
+# the parasitics reader takes the net's nodes for the buffer's pins.
 proc place_buffer {name master net_in net_out x y} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -48,8 +49,11 @@ proc place_buffer {name master net_in net_out x y} {
 
 # A delay buffer in front of input pins of one net, placed at x and y in um.
 # Returns the buffer's input, which then stands for those pins.
-proc delay_pins {pins name x y} {
+proc delay_pins {pins name x y {master ""}} {
     global trunk_delay_buffer
+    if {$master eq ""} {
+        set master $trunk_delay_buffer
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     set source [[lindex $pins 0] getNet]
@@ -57,7 +61,7 @@ proc delay_pins {pins name x y} {
         $pin disconnect
         $pin connect $net
     }
-    place_buffer ${name}_delay $trunk_delay_buffer $source $net $x $y
+    place_buffer ${name}_delay $master $source $net $x $y
     return [[[ord::get_db_block] findInst ${name}_delay] findITerm A]
 }
 
@@ -69,7 +73,9 @@ proc delay_pins {pins name x y} {
 # there drove the tiles' own 250 ps of tree so late that balancing pushed the
 # spine's registers to 780 ps, and the banks were clocked apart from the
 # registers that feed them. Both kinds of gate leave the root before the tree
-# is built. Each tile gate moves next to its tile's clock pin.
+# is built. Each gate moves next to its macro's clock pin. A bank gate left
+# where the placer put it drove the bank's pin over a long wire, and so was
+# clocked 300 ps before the pin, which left its enable 36 ps short at SS.
 set tile_gates {}
 set bank_gates {}
 foreach inst [$block getInsts] {
@@ -85,9 +91,9 @@ foreach inst [$block getInsts] {
     [$gate findITerm CLK] disconnect
     if {$master eq "fakeram_256x64"} {
         lappend bank_gates [list $gate [$inst getName]]
-        continue
+    } else {
+        lappend tile_gates [list $gate [$inst getName]]
     }
-    lappend tile_gates [list $gate [$inst getName]]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
@@ -115,6 +121,89 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ============================================================================
+# Spine register groups
+# ============================================================================
+
+# The builder's own balance left the spine's register groups 460 to 620 ps
+# after the port at SS, and later steps kept the spread, which cost 22 ps of
+# hold at FF. Each group, the registers behind one clock gate or on one leaf
+# net of the free tree, gets delay buffers until its mean meets the latest
+# group's, one buffer a round. A gated group is delayed ahead of its gate,
+# and a free group's registers are moved behind a strong first buffer, so
+# that no delay reaches another group.
+proc clock_gate_above {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            error "cts: the clock of [get_full_name $pin] passes [$inst getName] ($master)"
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+
+sta::set_cmd_scene [sta::find_scene $balance_corner]
+set gated {}
+set free  {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set gate [clock_gate_above $pin]
+    if {$gate ne ""} {
+        dict lappend gated $gate $pin
+    } else {
+        dict lappend free [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+set groups {}
+dict for {gate pins} $gated {
+    lappend groups [list [list $gate] $pins]
+}
+dict for {net pins} $free {
+    lappend groups [list [lmap pin $pins {sta::sta_to_db_pin $pin}] $pins]
+}
+
+set group_target [tcl::mathfunc::max {*}[lmap group $groups {mean_arrival [lindex $group 1]}]]
+set delays 0
+for {set round 1} {1} {incr round} {
+    set early 0
+    set next {}
+    foreach group $groups {
+        lassign $group front pins
+        set missing [expr {$group_target - [mean_arrival $pins]}]
+        if {$missing >= $trunk_tolerance_ps} {
+            if {$round > 16} {
+                error "cts: 16 rounds of delay buffers still leave a spine group [format %.1f $missing] ps early"
+            }
+            set master [expr {[llength $front] > 1 ? $clock_line_buffer : $trunk_delay_buffer}]
+            lassign [[[lindex $front 0] getInst] getLocation] x y
+            incr delays
+            set front [list [delay_pins $front spine_group_$delays \
+                [expr {double($x) / $units}] [expr {double($y) / $units}] $master]]
+            incr early
+        }
+        lappend next [list $front $pins]
+    }
+    set groups $next
+    if {!$early} {
+        break
+    }
+    estimate_parasitics -placement
+}
+set means [lmap group $groups {mean_arrival [lindex $group 1]}]
+puts [format "cts: %d spine register groups at %.1f to %.1f ps, %s, after %d delay buffers" \
+    [llength $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $balance_corner $delays]
+
 # A gate alone gave a macro's clock pin a slew of 150 ps (tile) and 450 ps
 # (bank), so each drives a buffer at the pin.
 foreach item [concat $tile_gates $bank_gates] {
@@ -138,8 +227,9 @@ set spine_loads [lmap iterm [$root getITerms] {
 # ============================================================================
 
 # Each gate gets a buffered line of its own from a root buffer at the clock
-# port. The registers of a tile are clocked its Liberty's clock tree path after
-# its clock pin, and are to meet the mean of the spine's registers. A bank is
+# port. The registers of a tile are clocked between its Liberty's shortest and
+# longest rising clock tree paths after its clock pin, and the middle of that
+# range is to meet the mean of the spine's registers. A bank is
 # to lead the registers that drive it, which eases its hold. Hanging the banks
 # on the register tree instead, up to where they led, slowed that tree by
 # 150 ps. The spine's tree is delayed at its root until the latest macro meets
@@ -147,11 +237,13 @@ set spine_loads [lmap iterm [$root getITerms] {
 set handle [open $tile_views/srs_tile_$balance_corner.lib]
 set liberty [read $handle]
 close $handle
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([\d.]+)"\);} \
-        $liberty -> rise fall]} {
-    error "cts: the tile's Liberty at $balance_corner gives no clock tree path"
+foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\);} $kind]
+    if {![regexp $pattern $liberty -> tree_$kind]} {
+        error "cts: the tile's Liberty at $balance_corner gives no $kind clock tree path"
+    }
 }
-set tile_tree [expr {($rise + $fall) / 2}]
+set tile_tree [expr {($tree_min + $tree_max) / 2}]
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x  [expr {double([$port_box xMin]) / $units}]
@@ -175,7 +267,7 @@ foreach item [concat $tile_gates $bank_gates] {
     set steps  [expr {max(1, int(ceil($length / $line_repeater_um)))}]
     set net    [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
-    place_buffer macro_clock_$name $clock_root_buffer $trunk $net $trunk_x $trunk_y
+    place_buffer macro_clock_line_$name $clock_root_buffer $trunk $net $trunk_x $trunk_y
     dict set fronts $macro [$gate findITerm CLK]
     for {set step 1} {$step < $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
@@ -188,7 +280,7 @@ foreach item [concat $tile_gates $bank_gates] {
         }
         set next [odb::dbNet_create $block macro_clock_${name}_$step]
         $next setSigType CLOCK
-        place_buffer macro_clock_${name}_$step $clock_line_buffer $net $next $x $y
+        place_buffer macro_clock_line_${name}_$step $clock_line_buffer $net $next $x $y
         set net $next
     }
     [$gate findITerm CLK] connect $net
