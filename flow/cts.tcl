@@ -7,34 +7,6 @@ source flow/common.tcl
 load_checkpoint place $sdc_func $repair_corners
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Scan stitching moves each scan_out port onto its chain's end. The buffer that
-# synthesis put on the port, and the tie behind it, stay on the port's old net
-# with nothing to drive, and the written netlist would give the port two
-# drivers. Buffers and ties without a load are removed, buffers first.
-set block [ord::get_db_block]
-set removed 0
-foreach pattern {BUF* TIE*} {
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
-            continue
-        }
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr removed
-    }
-}
-puts "cts: $removed buffers and ties without a load removed"
-
 # The platform's clock wire figure is an average over all layers. The tree is
 # routed on M4 and M5, and M5 has under half that resistance, so the estimate
 # takes M5's.

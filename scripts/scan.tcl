@@ -161,14 +161,80 @@ proc scan_clear_end {members not_last} {
     error "scan: every flop of a chain matches $not_last"
 }
 
-# A scan output moves from the tie that the RTL left on it to the chain's end
+# Output pins on a net, and the count of its other pins and ports
+proc scan_net_pins {net} {
+    set drivers {}
+    set loads   [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } else {
+            incr loads
+        }
+    }
+    return [list $drivers $loads]
+}
+
+# A scan output moves from the tie that the RTL left on it to the chain's end.
+# The port's old net goes too, with the buffer and tie or the lone tie that
+# synthesis put on it. Left in place, that net keeps the port's name, and the
+# written netlist gives the port a second driver. A tie behind a buffer stays
+# while other loads use it.
 proc scan_connect_output {block port_name last_flop} {
     set port [$block findBTerm $port_name]
     if {$port eq "NULL"} {
         error "scan: port $port_name is missing"
     }
+    set old_net [$port getNet]
     $port disconnect
     $port connect [[$last_flop findITerm QN] getNet]
+    if {$old_net eq "NULL"} {
+        return
+    }
+
+    # Old driver
+    lassign [scan_net_pins $old_net] drivers loads
+    if {$loads} {
+        error "scan: the old net of $port_name has other loads ($loads)"
+    }
+    if {[llength $drivers] > 1} {
+        error "scan: the old net of $port_name has [llength $drivers] drivers"
+    }
+    set removed {}
+    set tie_net "NULL"
+    if {[llength $drivers]} {
+        set driver [[lindex $drivers 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set tie_net [[$driver findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            error "scan: $port_name was driven by [$driver getName] ($master), not by a buffer or a tie"
+        }
+        lappend removed "[$driver getName] ($master)"
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old_net
+
+    # Tie behind the buffer
+    if {$tie_net ne "NULL"} {
+        lassign [scan_net_pins $tie_net] drivers loads
+        set masters {}
+        foreach iterm $drivers {
+            lappend masters [[[$iterm getInst] getMaster] getName]
+        }
+        if {[llength $drivers] != 1 || ![string match TIE* [lindex $masters 0]]} {
+            error "scan: the buffer on $port_name is fed by ([join $masters {, }]) rather than by one tie"
+        }
+        if {!$loads} {
+            set tie [[lindex $drivers 0] getInst]
+            lappend removed "[$tie getName] ([lindex $masters 0])"
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    if {[llength $removed]} {
+        puts "scan: $port_name moved to the chain's end, [join $removed { and }] removed"
+    }
 }
 
 # Stitch the chains of each clock, ordered by location
