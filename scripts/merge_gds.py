@@ -81,7 +81,9 @@ def main():
     if tops != [args.top]:
         sys.exit(f"merge_gds: the layout has the top cells {', '.join(tops)}")
 
-    layout.write(args.gds_out + ".part")
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(args.gds_out + ".part", options)
     os.replace(args.gds_out + ".part", args.gds_out)
     print(f"gds: {args.top}, {layout.cells()} cells, written to {args.gds_out}")
 
