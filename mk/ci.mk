@@ -7,7 +7,7 @@ CI_DIR          ?= $(BUILD)/ci
 CI_SIGNOFF      ?= $(BUILD)/signoff
 CI_AT_ONCE      ?= 3
 CI_BENCH_JOBS   ?= 8
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 FAULT_DIR       := $(BUILD)/flow_faults
 FAULT_CASES     := tests/cases/flow_faults
 
