@@ -19,7 +19,7 @@ SHELL := /bin/bash
 
 .PHONY: all FORCE help tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract \
         tile-cts tile-route tile-final tile-gds tile-views \
-        top top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-views top-bumps \
+        top top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-views top-bumps \
         cells check-floorplan check-floorplan-fault clean-tile clean-top
 
 all: tile-place
@@ -30,7 +30,7 @@ help:
 	@echo "make tile-gds | tile-views                                GDS, and LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make tile-abstract                                        LEF and Liberty of the placed tile"
 	@echo "make top-synth | top-floorplan | top-pdn | top-place      spine with the routed tile as a macro"
-	@echo "make top-cts | top-route | top-final | top-gds | top-views  the top's back end and views"
+	@echo "make top-cts | top-route | top-eco | top-final | top-gds | top-views  the top's back end and views"
 	@echo "make top-bumps                                            bump feed points for sign-off from the top's grid"
 	@echo "make check-floorplan                                      placed tile against its floorplan"
 	@echo "make check-floorplan-fault                                the same check on a faulty tile"
@@ -66,6 +66,10 @@ srs_top_SDC       := constraints/srs_top.sdc constraints/srs_top.shift.sdc
 # tile's layout whole. The banks have no layout in the kit.
 TILE_ABSTRACT   := $(BUILD)/srs_tile/abstract/srs_tile.lef $(BUILD)/srs_tile/abstract/srs_tile.lib
 TILE_VIEWS      := $(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(BUILD)/srs_tile/views/srs_tile$(view))
+# The top's hold is repaired once more on its routed, extracted database.
+srs_tile_FINAL_FROM := route
+srs_top_FINAL_FROM  := eco
+
 srs_tile_MACROS :=
 srs_top_MACROS  := $(TILE_VIEWS)
 srs_tile_LEFS   := $(CELL_LEFS)
@@ -118,7 +122,8 @@ $(call stage,$(1),place,$(BUILD)/$(1)/pdn.odb flow/place.tcl flow/checks.tcl scr
 
 $(call stage,$(1),cts,$(BUILD)/$(1)/place.odb $(call stage_script,$(1),cts) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),cts.odb,$(OPENROAD_RUN) $(call stage_script,$(1),cts))
 $(call stage,$(1),route,$(BUILD)/$(1)/cts.odb $(call stage_script,$(1),route) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),route.odb,$(OPENROAD_RUN) $(call stage_script,$(1),route))
-$(call stage,$(1),final,$(BUILD)/$(1)/route.odb $(call stage_script,$(1),final) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),final.odb,$(OPENROAD_RUN) $(call stage_script,$(1),final))
+$(if $(filter eco,$($(1)_FINAL_FROM)),$(call stage,$(1),eco,$(BUILD)/$(1)/route.odb flow/eco.tcl $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),eco.odb,$(OPENROAD_RUN) flow/eco.tcl))
+$(call stage,$(1),final,$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb $(call stage_script,$(1),final) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),final.odb,FINAL_FROM=$($(1)_FINAL_FROM) $(OPENROAD_RUN) $(call stage_script,$(1),final))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb scripts/layout_image.py
@@ -162,6 +167,7 @@ top-pdn:        $(BUILD)/srs_top/pdn.odb
 top-place:      $(BUILD)/srs_top/place.odb $(BUILD)/srs_top/place.png
 top-cts:        $(BUILD)/srs_top/cts.odb
 top-route:      $(BUILD)/srs_top/route.odb
+top-eco:        $(BUILD)/srs_top/eco.odb
 top-final:      $(BUILD)/srs_top/final.odb
 top-gds:        $(BUILD)/srs_top/final.gds
 top-views:      $(foreach view,.lef .v .sdc _SS.spef _FF.spef _SS.lib _TT.lib _FF.lib,$(BUILD)/srs_top/views/srs_top$(view))

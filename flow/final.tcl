@@ -5,7 +5,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint route $sdc_func $repair_corners
+# A level with an ECO stage starts from its database.
+load_checkpoint [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}] $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
 
 # Fill
