@@ -38,6 +38,17 @@ gds  = "build/srs_tile/final.gds"
 lib  = { slow = "build/srs_tile/views/srs_tile_SS.lib", fast = "build/srs_tile/views/srs_tile_FF.lib", typical = "build/srs_tile/views/srs_tile_TT.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The banks' Liberty charges each clock edge, and the clock is gated by the
+# bank's enable. The requirement's estimates (3 mW enabled, 0.2 mW deselected)
+# at the workload's enable count exceed that by 0.10 mW a bank on average
+# (doc/power.rst).
+[power]
+macro_mw.fakeram_256x64 = 0.10
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
