@@ -32,11 +32,17 @@ foreach connect $grid_connects {
 }
 
 # Macros join the straps above them from their own supply pins.
+# A macro grid takes the same cut pitch as the core grid's connection between
+# the same layers, or the generator's default arrays break the cut spacing.
 foreach macro $macro_connects {
-    lassign $macro cell layers
+    lassign $macro cell layers cut_pitch
+    set options {}
+    if {$cut_pitch ne ""} {
+        set options [list -cut_pitch $cut_pitch]
+    }
     define_pdn_grid -name ${cell}_grid -voltage_domains CORE -macro -cells $cell \
         -halo [lrepeat 4 $macro_halo_um]
-    add_pdn_connect -grid ${cell}_grid -layers $layers
+    add_pdn_connect -grid ${cell}_grid -layers $layers {*}$options
 }
 
 pdngen

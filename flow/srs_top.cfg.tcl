@@ -92,8 +92,8 @@ set grid_connects {
     {{M8 M9} 0.114}
 }
 set macro_connects {
-    {fakeram_256x64 {M4 M5}}
-    {srs_tile       {M6 M7}}
+    {fakeram_256x64 {M4 M5} {}}
+    {srs_tile       {M6 M7} 0.078}
 }
 
 # Placement
