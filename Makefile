@@ -66,9 +66,11 @@ srs_top_SDC       := constraints/srs_top.sdc constraints/srs_top.shift.sdc
 # tile's layout whole. The banks have no layout in the kit.
 TILE_ABSTRACT   := $(BUILD)/srs_tile/abstract/srs_tile.lef $(BUILD)/srs_tile/abstract/srs_tile.lib
 TILE_VIEWS      := $(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(BUILD)/srs_tile/views/srs_tile$(view))
-# The top's hold is repaired once more on its routed, extracted database.
+# The final stage starts from the routed database. The top's ECO stage
+# (top-eco, hold repair on the routed and extracted database) stands apart:
+# its detailed route stopped with a crash in its first run.
 srs_tile_FINAL_FROM := route
-srs_top_FINAL_FROM  := eco
+srs_top_FINAL_FROM  := route
 
 srs_tile_MACROS :=
 srs_top_MACROS  := $(TILE_VIEWS)
@@ -122,7 +124,7 @@ $(call stage,$(1),place,$(BUILD)/$(1)/pdn.odb flow/place.tcl flow/checks.tcl scr
 
 $(call stage,$(1),cts,$(BUILD)/$(1)/place.odb $(call stage_script,$(1),cts) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),cts.odb,$(OPENROAD_RUN) $(call stage_script,$(1),cts))
 $(call stage,$(1),route,$(BUILD)/$(1)/cts.odb $(call stage_script,$(1),route) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),route.odb,$(OPENROAD_RUN) $(call stage_script,$(1),route))
-$(if $(filter eco,$($(1)_FINAL_FROM)),$(call stage,$(1),eco,$(BUILD)/$(1)/route.odb flow/eco.tcl $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),eco.odb,$(OPENROAD_RUN) flow/eco.tcl))
+$(if $(filter srs_top,$(1)),$(call stage,$(1),eco,$(BUILD)/$(1)/route.odb flow/eco.tcl $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),eco.odb,$(OPENROAD_RUN) flow/eco.tcl))
 $(call stage,$(1),final,$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb $(call stage_script,$(1),final) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),final.odb,FINAL_FROM=$($(1)_FINAL_FROM) $(OPENROAD_RUN) $(call stage_script,$(1),final))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 

@@ -1,6 +1,11 @@
 # ============================================================================
 # eco.tcl : hold repair on the routed database from extraction
 # ============================================================================
+#
+# make top-eco. Not on the way to the final stage: in its first run on the
+# routed top, detailed_route stopped with a segmentation fault after
+# "bp.y() >= ep.y()" errors, with 36 hold buffers inserted and 3,900 nets to
+# route again.
 
 source flow/common.tcl
 

@@ -7,6 +7,24 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_checkpoint cts $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
+
+# Extraction of a routed level can read hold at a macro's inputs worse than
+# global routing estimates it. For this stage's repair alone, such a macro's
+# clock pin gets a larger hold uncertainty: cell, clock pin, uncertainty in
+# ps. It replaces the clock's own at that pin. The final stage and sign-off
+# read the SDC alone. A level without the setting has none.
+if {![info exists route_hold_macro_uncertainty]} {
+    set route_hold_macro_uncertainty {}
+}
+foreach entry $route_hold_macro_uncertainty {
+    lassign $entry cell pin uncertainty_ps
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $cell" *] -filter "name == $pin"]
+    if {[llength $pins] == 0} {
+        error "route: no $cell $pin pin for the hold uncertainty"
+    }
+    set_clock_uncertainty -hold $uncertainty_ps $pins
+    puts "route: hold uncertainty of $uncertainty_ps ps at [llength $pins] $cell $pin pins for the repair"
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach adjustment $route_adjustments {
     set_global_routing_layer_adjustment {*}$adjustment
