@@ -20,6 +20,13 @@ set_clock_uncertainty -hold  8   [get_clocks {clk pclk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts, since a reset would
+# clear the chains. With the synchronizers bypassed, a reset port would
+# otherwise reach the registers' reset pins, and through them the outputs,
+# untimed by the flow. The resets' paths are timed in the func mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # ============================================================================
 # Derates
 # ============================================================================

@@ -41,7 +41,10 @@ estimate_parasitics -global_routing
 report_stage_timing route.global $repair_corners "Global route of $design before repair, [join $repair_corners { and }], [file tail $sdc_func]"
 
 # Repair on global route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+if {![info exists route_slew_margin]} {
+    set route_slew_margin 10
+}
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt

@@ -116,6 +116,11 @@ set hold_allowance_ps 25
 # with the margin and allowance leaves 58 ps over the clock's own.
 set route_hold_macro_uncertainty {{fakeram_256x64 clk 28}}
 
+# The same run read slews up to 445 ps against the limit of 320 ps at SS on
+# 38 pins of long nets, which global routing had estimated within the limit.
+# Repair at global route aims 30% below the limit.
+set route_slew_margin 30
+
 # Clock tree. Clock gates are clustered apart from the registers. The macro
 # lines are delayed one buffer at a time until the tiles' registers are within
 # the tolerance of the spine's, and each bank leads the registers that drive
