@@ -50,7 +50,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_allowance_ps}]
+# The resizer stops at 20% of the instance count in buffers by default
+# (RSZ-0060), which the top's hold repair at global route can pass.
+repair_timing -hold -hold_margin [expr {$hold_margin_ps + $hold_allowance_ps}] -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
