@@ -543,3 +543,9 @@ The first synthesis counts the cells of each level at E = 3, 4 and 5, and the
 value whose total of eight tiles and the top comes nearest 201,000 cells is
 kept as the RTL default. The floorplan, the clock trees and the power grid are
 given in the floorplan document (doc/floorplan.rst).
+
+The RTL is frozen at commit 5914bf5, the last commit that changed rtl/. The
+bench reaches 99.6% of the RTL's lines and 99.3% of its branches (signoff
+coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
+from a report, a review finding or a failing test, and its commit names that
+reason.
