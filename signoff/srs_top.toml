@@ -74,3 +74,32 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# No register of the map drives these read data bits: the identification
+# word (0x5352, 0x01, ENGINES) has zeros there, and the control, status,
+# BIST and offset registers are narrower (doc/specification.rst, register
+# map in doc/interface.rst). They read as zero.
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[15]", "apb_prdata[16]",
+          "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]",
+          "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that no register of the map drives read as zero"
+
+# The registers are word-aligned, and bits 1:0 of the byte address are
+# ignored (doc/interface.rst). Every access takes two cycles with no wait
+# state: the slave answers from a register one cycle after the select, so it
+# needs no enable. Write data bits outside every register's fields are
+# ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable",
+          "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte offset of word-aligned registers, the APB enable, and write data bits outside every field"
