@@ -8,6 +8,7 @@
 
 CHECKS      := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/cells.v
+SIGNOFF_OUT := build/signoff
 
 .PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-slvt check-slvt-fault \
         check-flat-timing check-flat-timing-fault check-ir-sum check-ir-sum-fault \
@@ -95,12 +96,16 @@ check-slvt-fault:
 # Flat timing and clock skew
 # ============================================================================
 
+# Sign-off's netlists and parasitics are read, or with FLAT_BUILD set, the
+# flow's final ones in that build folder
+FLAT_SOURCE := $(if $(FLAT_BUILD),--build $(FLAT_BUILD))
+
 check-flat-timing:
-	$(PYTHON) scripts/check_flat_timing.py --folder $(CHECKS)/flat_timing
+	$(PYTHON) scripts/check_flat_timing.py --folder $(CHECKS)/flat_timing $(FLAT_SOURCE)
 
 # The cell that drives tile 3's clock is ten times slower
 check-flat-timing-fault:
-	if $(PYTHON) scripts/check_flat_timing.py --folder $(CHECKS)/flat_timing_fault \
+	if $(PYTHON) scripts/check_flat_timing.py --folder $(CHECKS)/flat_timing_fault $(FLAT_SOURCE) \
 	        --extra tests/cases/flat_timing/late_tile_clock.tcl > $(CHECKS)/flat_timing_fault.txt 2>&1; then \
 	    cat $(CHECKS)/flat_timing_fault.txt; echo "check-flat-timing-fault: the check passed a late tile clock"; exit 1; \
 	fi
@@ -113,8 +118,8 @@ check-flat-timing-fault:
 # ============================================================================
 
 check-ir-sum:
-	$(PYTHON) scripts/check_ir_sum.py --tile-report $(BUILD)/signoff/srs_tile/report.json \
-	    --top-report $(BUILD)/signoff/srs_top/report.json
+	$(PYTHON) scripts/check_ir_sum.py --tile-report $(SIGNOFF_OUT)/srs_tile/report.json \
+	    --top-report $(SIGNOFF_OUT)/srs_top/report.json
 
 # A tile whose VDD drops 0.62 % under a top at 1.88 %
 check-ir-sum-fault:

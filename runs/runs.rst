@@ -25,7 +25,10 @@ first column.
    r04_top_place.rst               srs_top     a0d638b   placement  +29.8     0.0        +11.9     --     5,170
    r05_tile_final.rst              srs_tile    96ba1b7   final      +107.8    0.0        +3.1      0      4,485
    r06_top_cts.rst                 srs_top     c8f97a9   cts        -280.1    -3,221     -3.7      --     6,075
+   r07_top_route.rst               srs_top     3afe0aa   final      +14.7     --         -48.4     0      --
+   r08_signoff_first.rst           both        4ffcc26   sign-off   --        --         -34.2     --     --
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
-cells only, without the banks and tiles.
+cells only, without the banks and tiles. For r07 the hold figure is at FF;
+for r08 it is the top's sign-off hold slack at FF in func mode.

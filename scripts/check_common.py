@@ -88,6 +88,81 @@ def level_netlist(build, level, folder, chosen=None):
     return netlist
 
 
+# OpenROAD names a buffer that it inserts and its output net alike
+# (macro_clock_gen_bank_0_u_bank_u_ram). Verilator refuses such a netlist, and
+# the timer reads such a net's inner SPEF nodes as pins of the cell, and drops
+# them. The copies for simulation and timing rename these nets and keep every
+# instance name, so that activity, traces and paths still name the layout's
+# cells.
+HEADER = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\(.*)$", re.S)
+NAME = re.compile(r"(?<![\w$.\\])(\\\S+(?=\s)|[A-Za-z_][\w$]*)")
+
+
+def distinct_netlist(netlist, copy):
+    """The netlist and {}, or its copy with the nets that share an instance's
+    name renamed and {old net name: new}."""
+    text = Path(netlist).read_text()
+    instances = set(re.findall(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M))
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", text, re.M))
+    clashes = instances & nets
+    if not clashes:
+        return Path(netlist), {}
+    taken = instances | nets
+    renamed = {}
+    for name in sorted(clashes):
+        new = f"{name}_net"
+        while new in taken:
+            new += "_"
+        renamed[name] = new
+        taken.add(new)
+
+    def rename(part):
+        return NAME.sub(lambda match: renamed.get(match.group(1), match.group(1)), part)
+
+    lines = []
+    for line in text.splitlines(keepends=True):
+        header = HEADER.match(line)
+        if header and not line.lstrip().startswith(("wire ", "assign ")):
+            lines.append(header.group(1) + header.group(2) + rename(header.group(3)))
+        else:
+            lines.append(rename(line))
+    copy = Path(copy)
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text("".join(lines))
+    return copy, renamed
+
+
+def distinct_parasitics(spef, renamed, copy):
+    """The SPEF file, or its copy whose name map gives the nets of renamed
+    their new names. The map lists such a net and its cell under separate
+    indices, and the net's index is the one that heads a *D_NET."""
+    if not renamed:
+        return Path(spef)
+    text = Path(spef).read_text()
+    head, mark, rest = text.partition("\n*NAME_MAP\n")
+    if not mark:
+        raise CannotRun(f"{spef} has no name map, so the nets {', '.join(sorted(renamed)[:3])} can't be told from their cells")
+    names, blank, body = rest.partition("\n\n")
+    nets = set(re.findall(r"^\*D_NET \*(\d+) ", body, re.M))
+    found = set()
+
+    def entry(match):
+        index, name = match.groups()
+        if name in renamed and index in nets:
+            found.add(name)
+            return f"*{index} {renamed[name]}"
+        return match.group(0)
+
+    names = re.sub(r"^\*(\d+) (\S+)$", entry, names, flags=re.M)
+    if found != set(renamed):
+        missing = sorted(set(renamed) - found)
+        raise CannotRun(f"{spef} has no net entry for {len(missing)} renamed nets, among them {', '.join(missing[:3])}")
+    copy = Path(copy)
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(head + mark + names + blank + body)
+    return copy
+
+
 # ============================================================================
 # Structural Verilog reader
 # ============================================================================

@@ -7,15 +7,15 @@ import argparse
 import os
 import re
 import sys
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from check_common import TILES, CannotRun, finish, guarded, need, run
+from check_common import TILES, CannotRun, distinct_netlist, distinct_parasitics, finish, guarded, need, run
 
 SKEW_LIMIT_PS = 100.0
 SDC = {"func": "constraints/srs_top.sdc", "shift": "constraints/srs_top.shift.sdc"}
 SESSIONS = (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF"))
+SCOPES = ("all", "into_tiles", "out_of_tiles")
 GROUPS = ("AO_{}_{}_nldm_211120.lib.gz", "INVBUF_{}_{}_nldm_220122.lib.gz", "OA_{}_{}_nldm_211120.lib.gz",
           "SIMPLE_{}_{}_nldm_211120.lib.gz", "SEQ_{}_{}_nldm_220123.lib")
 BANK_LIB = "fakeram_256x64.lib"
@@ -46,18 +46,38 @@ def libraries(corner, folder):
     return found + [str(kit / BANK_LIB)]
 
 
-def session(args, folder, views, mode, corner):
+def sources(args, folder):
+    """Netlists of both levels and their SPEF files at each corner, as copies
+    where a net shares the name of a cell."""
+    found = {}
+    copies = {}
+    for level, short in (("srs_tile", "tile"), ("srs_top", "top")):
+        netlist, renamed = distinct_netlist(getattr(args, f"{short}_netlist"), folder / f"{level}.v")
+        found[f"FLAT_{short.upper()}_NETLIST"] = str(netlist)
+        for corner in ("SS", "FF"):
+            spef = getattr(args, f"{short}_spef").format(corner=corner)
+            if spef not in copies:
+                copies[spef] = distinct_parasitics(spef, renamed, folder / f"{level}.{Path(spef).stem}.spef")
+            found[(f"FLAT_{short.upper()}_SPEF", corner)] = str(copies[spef])
+    return found
+
+
+def session(args, files, folder, views, mode, corner):
     log = folder / f"{mode}_{corner}.log"
-    env = {"FLAT_LIBS": " ".join(views[corner]), "FLAT_SDC": SDC[mode],
-           "FLAT_TILE_NETLIST": args.tile_netlist, "FLAT_TOP_NETLIST": args.top_netlist,
-           "FLAT_TILE_SPEF": args.tile_spef.format(corner=corner), "FLAT_TOP_SPEF": args.top_spef.format(corner=corner),
-           "FLAT_EXTRA": args.extra or ""}
-    text = run(["sta", "-exit", "-no_init", "scripts/check_flat_timing.tcl"], log, 3600, env=env)
+    env = {"FLAT_LIBS": " ".join(views[corner]), "FLAT_SDC": SDC[mode], "FLAT_MODE": mode, "FLAT_CORNER": corner,
+           "FLAT_TILE_NETLIST": files["FLAT_TILE_NETLIST"], "FLAT_TOP_NETLIST": files["FLAT_TOP_NETLIST"],
+           "FLAT_TILE_SPEF": files[("FLAT_TILE_SPEF", corner)], "FLAT_TOP_SPEF": files[("FLAT_TOP_SPEF", corner)],
+           "FLAT_EXTRA": args.extra or "", "FLAT_REPORT": str(folder / f"{mode}_{corner}.paths.txt")}
+    threads = os.environ.get("THREADS", "4")
+    text = run(["sta", "-threads", threads, "-exit", "-no_init", "scripts/check_flat_timing.tcl"], log, 3600, env=env)
     lines = re.findall(r"^FLAT (.*)$", text, re.M)
     if "done" not in lines:
         raise CannotRun(f"the {mode} {corner} session did not finish, see {log}")
     if f"tiles {TILES}" not in lines:
         raise CannotRun(f"the {mode} {corner} session did not find {TILES} tiles, see {log}")
+    dropped = re.findall(r"^.*\.spef line \d+.*$", text, re.M)
+    if dropped:
+        raise CannotRun(f"{len(dropped)} warnings on reading the parasitics in {mode} at {corner}, first {dropped[0]!r}")
     found = {}
     for line in lines:
         words = line.split()
@@ -65,18 +85,27 @@ def session(args, folder, views, mode, corner):
             found[(words[0], words[1])] = None if words[2] == "none" else (float(words[2]), " to ".join(words[3:]))
         elif words[0] == "skew" and len(words) in (2, 5):
             found["skew"] = None if words[1] == "none" else (float(words[1]), f"{words[2]} pins, {words[3]} to {words[4]}")
-        elif words[0] == "parasitics" and len(words) == 4:
-            found["parasitics"] = tuple(map(int, words[1:]))
+        elif words[0] == "latency" and len(words) == 5:
+            found.setdefault("latency", {})[words[1]] = (float(words[2]), float(words[3]), int(words[4]))
+        elif words[0] == "reference" and len(words) == 3:
+            found.setdefault("reference", []).append(f"{words[1]} from {words[2]}")
+        elif words[0] == "parasitics" and len(words) == 5 or words[0] == "crossing" and len(words) == 3:
+            found[words[0]] = tuple(map(int, words[1:]))
+        elif words[0] == "missing" and len(words) == 3:
+            found.setdefault("missing", []).append(words[2])
         elif words[0] not in ("tiles", "done"):
             raise CannotRun(f"unparsed line in {log}: FLAT {line}")
-    if "skew" not in found or "parasitics" not in found or len(found) != 8:
+    needed = [(side, scope) for side in ("max", "min") for scope in SCOPES] + ["skew", "parasitics", "crossing"]
+    if any(key not in found for key in needed) or found["skew"] is not None and "all" not in found.get("latency", {}):
         raise CannotRun(f"the {mode} {corner} session reported only part of its figures, see {log}")
+    if 0 in found["crossing"]:
+        raise CannotRun(f"the {mode} {corner} session found no pins on one side of the tiles, see {log}")
 
     # Timing with parasitics missing on more than one driver in a thousand
     # says little about the layout, so the SPEF files must match the netlists.
-    unannotated, partial, cells = found["parasitics"]
+    unannotated, partial, unloaded, cells = found["parasitics"]
     if 1000 * (unannotated + partial) > cells:
-        raise CannotRun(f"{unannotated} drivers have no parasitics and {partial} only some, of {cells} cells,"
+        raise CannotRun(f"{unannotated} loaded drivers have no parasitics and {partial} only some, of {cells} cells,"
                         f" in {mode} at {corner}, see {log}")
     return found
 
@@ -90,16 +119,18 @@ def check(args):
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
 
+    # One corner a session, and one session at a time, since each holds
+    # every cell of both levels
     views = {corner: libraries(corner, folder / corner) for corner in ("SS", "FF")}
-    with ThreadPoolExecutor(max_workers=4) as pool:
-        results = dict(zip(SESSIONS, pool.map(lambda key: session(args, folder, views, *key), SESSIONS)))
+    files = sources(args, folder)
+    results = {key: session(args, files, folder, views, *key) for key in SESSIONS}
 
     ok = True
     worst = {"setup": None, "hold": None, "skew": None}
     for (mode, corner), found in results.items():
         sides = ("max", "min") if corner == "SS" else ("min",)
         for side in sides:
-            for scope in ("all", "into_tiles", "out_of_tiles"):
+            for scope in SCOPES:
                 entry = found[(side, scope)]
                 if entry is None:
                     if scope == "all":
@@ -117,20 +148,42 @@ def check(args):
         passed = skew <= SKEW_LIMIT_PS
         ok &= passed
         worst["skew"] = skew if worst["skew"] is None else max(worst["skew"], skew)
+        unannotated, partial, unloaded, cells = found["parasitics"]
+        missing = found.get("missing", [])
+        print(f"  {mode:5s} {corner}  parasitics    {cells} cells, {unloaded} drivers without load or parasitics,"
+              f" {unannotated} loaded drivers without and {partial} with only part of them"
+              + (f" ({', '.join(missing[:4])})" if missing else ""))
         print(f"  {mode:5s} {corner}  skew   clk           {skew:8.1f} ps  {where}" + ("" if passed else "  FAIL"))
+        print(f"  {mode:5s} {corner}  latency       "
+              + ", ".join(f"{scope} {count} pins {low:.1f} to {high:.1f} ps"
+                          for scope, (low, high, count) in sorted(found["latency"].items()) if scope != "all"))
+        print(f"  {mode:5s} {corner}  budgets       " + ", ".join(found.get("reference", ["ideal clocks"])))
     finish("flat-timing", ok, f"worst setup {worst['setup']:.1f} ps, worst hold {worst['hold']:.1f} ps, "
                               f"clk skew {worst['skew']:.1f} ps (limit {SKEW_LIMIT_PS:g} ps) over both levels")
+
+
+# Sign-off's netlist and parasitics of each level, or with --build the flow's
+# own final ones. The kit has one set of extraction rules, so the flow's
+# single SPEF serves both corners.
+SIGNOFF_FILES = {"netlist": "build/signoff/{level}/layout/final.v", "spef": "build/signoff/{level}/parasitics/{{corner}}.spef"}
+FLOW_FILES = {"netlist": "{build}/{level}/final.v", "spef": "{build}/{level}/final.spef"}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of srs_top with its tiles' netlists and parasitics.")
     parser.add_argument("--folder", required=True, help="scratch folder of this run")
-    parser.add_argument("--tile-netlist", default="build/signoff/srs_tile/layout/final.v")
-    parser.add_argument("--top-netlist", default="build/signoff/srs_top/layout/final.v")
-    parser.add_argument("--tile-spef", default="build/signoff/srs_tile/parasitics/{corner}.spef")
-    parser.add_argument("--top-spef", default="build/signoff/srs_top/parasitics/{corner}.spef")
+    parser.add_argument("--build", help="build folder whose final netlists and SPEF files are read, in place of sign-off's")
+    parser.add_argument("--tile-netlist")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--tile-spef", help="may hold {corner}")
+    parser.add_argument("--top-spef", help="may hold {corner}")
     parser.add_argument("--extra", help="Tcl sourced after the SDC, for the fault case")
     args = parser.parse_args()
+    files = FLOW_FILES if args.build else SIGNOFF_FILES
+    for level, short in (("srs_tile", "tile"), ("srs_top", "top")):
+        for kind, pattern in files.items():
+            if getattr(args, f"{short}_{kind}") is None:
+                setattr(args, f"{short}_{kind}", pattern.format(build=args.build, level=level))
     guarded("flat-timing", lambda: check(args))
 
 

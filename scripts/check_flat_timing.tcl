@@ -11,24 +11,82 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design srs_top
 
 # Parasitics, one copy of the tile's for each instance
-read_spef $::env(FLAT_TOP_SPEF)
 set tiles [get_cells u_tile*]
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
 puts "FLAT tiles [llength $tiles]"
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated} $annotation -> unannotated
-regexp {Found (\d+) partially} $annotation -> partial
-puts "FLAT parasitics $unannotated $partial [llength [get_cells -hierarchical *]]"
 
-# Constraints as sign-off reads them, which holds the test controls at 0 in func
-set ::env(SIGNOFF_MODE) 1
+proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach tile $::tiles {
+        read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+    }
+}
+
+read_parasitics
+
+# Drivers without parasitics count only where they drive a load. The tree's
+# dummy loads (clkload*) and the unread inputs drive none.
+proc loads {name} {
+    set count 0
+    foreach vertex [[sta::get_port_pin_error driver $name] vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} {
+                incr count
+            }
+        }
+        $edges finish
+    }
+    return $count
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set counts {unannotated 0 partially 0 unloaded 0}
+set kind ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (unannotated|partially)} $line -> kind]} {
+        continue
+    }
+    set name [string trim $line]
+    if {$kind eq "" || $name eq "" || [string match " *" [string range $line 1 end]]} {
+        continue
+    }
+    if {[loads $name]} {
+        dict incr counts $kind
+        puts "FLAT missing $kind $name"
+    } else {
+        dict incr counts unloaded
+    }
+}
+puts "FLAT parasitics [dict get $counts unannotated] [dict get $counts partially] [dict get $counts unloaded]\
+      [llength [get_cells -hierarchical *]]"
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The SDC is read as sign-off reads it: with the mode and corner named, and
+# with the tree built, so that the port budgets count from the mean arrival.
+set ::env(SIGNOFF_MODE)   $::env(FLAT_MODE)
+set ::env(SIGNOFF_CORNER) $::env(FLAT_CORNER)
+set ::env(SIGNOFF_ROLE)   [dict get {SS slow FF fast} $::env(FLAT_CORNER)]
+set ::SIGNOFF_MODE        $::env(SIGNOFF_MODE)
+set ::SIGNOFF_CORNER      $::env(SIGNOFF_CORNER)
+set ::SIGNOFF_ROLE        $::env(SIGNOFF_ROLE)
+set ::clock_tree_built    1
 read_sdc $::env(FLAT_SDC)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "FLAT reference [string map {, { }} $key]"
+}
 set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 if {$::env(FLAT_EXTRA) ne ""} {
     source $::env(FLAT_EXTRA)
 }
+
+# The mean arrival has reduced each net's parasitics with the loads then set,
+# so the parasitics are read again, as sign-off does.
+read_parasitics
 
 # ============================================================================
 # Slack
@@ -48,13 +106,22 @@ proc worst {side pins} {
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-set into_tiles {}
-foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "clk"} {
-        lappend into_tiles $pin
+# The crossings are the slice, the controls and the reset into the tiles, and
+# the residual rows out of them. The clock and the test pins stay out, and
+# their paths count among all others.
+proc crossing {direction} {
+    set pins {}
+    foreach pin [get_pins -of_objects $::tiles -filter "direction == $direction"] {
+        if {![regexp {/(clk|scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode)$} [get_full_name $pin]]} {
+            lappend pins $pin
+        }
     }
+    return $pins
 }
-set out_of_tiles [get_pins -of_objects $tiles -filter "direction == output"]
+
+set into_tiles   [crossing input]
+set out_of_tiles [crossing output]
+puts "FLAT crossing [llength $into_tiles] [llength $out_of_tiles]"
 
 foreach side {max min} {
     puts "FLAT $side all [worst $side {}]"
@@ -62,32 +129,53 @@ foreach side {max min} {
     puts "FLAT $side out_of_tiles [worst $side $out_of_tiles]"
 }
 
+# Worst paths in full for the record
+set report $::env(FLAT_REPORT)
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+foreach pins [list $into_tiles $out_of_tiles] {
+    report_checks -path_delay max -through $pins -format full_clock_expanded -digits 1 >> $report
+    report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1 >> $report
+}
+
 # ============================================================================
 # Clock skew
 # ============================================================================
 
-# Arrivals of the active edge at every register clock pin of both levels, as
-# the SDC helper gathers them
-set arrivals [::clock_arrival::latencies]
+# Arrivals of the active edge at every clk flip-flop of both levels, as the
+# SDC helper gathers them. The banks are macros and stay out, as sign-off
+# leaves them out of its own skew.
+set arrivals [::clock_arrival::latencies {fakeram_256x64}]
 if {![dict exists $arrivals clk]} {
     puts "FLAT skew none"
 } else {
-    set low  1.0
-    set high -1.0
-    set count 0
+    set ranges {}
     dict for {pin corners} [dict get $arrivals clk] {
+        set name  [get_full_name $pin]
+        set level [expr {[string match u_tile* $name] ? "tiles" : "top"}]
         dict for {corner seconds} $corners {
-            if {$seconds < $low} {
-                set low $seconds
-                set early [get_full_name $pin]
-            }
-            if {$seconds > $high} {
-                set high $seconds
-                set late [get_full_name $pin]
+            foreach scope [list all $level] {
+                if {![dict exists $ranges $scope]} {
+                    dict set ranges $scope [list $seconds $name $seconds $name 0]
+                }
+                lassign [dict get $ranges $scope] low early high late count
+                if {$seconds < $low} {
+                    set low   $seconds
+                    set early $name
+                }
+                if {$seconds > $high} {
+                    set high $seconds
+                    set late $name
+                }
+                dict set ranges $scope [list $low $early $high $late [incr count]]
             }
         }
-        incr count
     }
+    lassign [dict get $ranges all] low early high late count
     puts [format "FLAT skew %.1f %d %s %s" [expr {($high - $low) * 1e12}] $count $early $late]
+    dict for {scope range} $ranges {
+        lassign $range low early high late count
+        puts [format "FLAT latency %s %.1f %.1f %d" $scope [expr {$low * 1e12}] [expr {$high * 1e12}] $count]
+    }
 }
 puts "FLAT done"

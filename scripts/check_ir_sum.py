@@ -18,13 +18,15 @@ LOAD_SCALE = 1.25
 DROP = re.compile(r"^([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) %")
 
 
-def drops(path):
+def drops(path, level):
     """{rail: drop in % of the supply} of one sign-off report, at the workload's power."""
     need(path)
     try:
         report = json.loads(Path(path).read_text())
     except json.JSONDecodeError as error:
         raise CannotRun(f"{path} is not JSON ({error})")
+    if not isinstance(report, dict) or not str(report.get("name", "")).startswith(level):
+        raise CannotRun(f"{path} is no sign-off report of {level}")
     ir = report.get("checks", {}).get("ir")
     if ir is None:
         raise CannotRun(f"{path} has no ir check" + (" (not run)" if "ir" in report.get("not_run", []) else ""))
@@ -44,8 +46,8 @@ def drops(path):
 
 
 def check(args):
-    tile = drops(args.tile_report)
-    top = drops(args.top_report)
+    tile = drops(args.tile_report, "srs_tile")
+    top = drops(args.top_report, "srs_top")
     if tile.keys() != top.keys():
         raise CannotRun(f"the levels' rails differ: {sorted(tile)} and {sorted(top)}")
     ok = True

@@ -11,6 +11,11 @@ set ::env(SIGNOFF_MODE) 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+# Nets that share a cell's name take their names in the SPEF copy
+foreach {old new} $::env(POWER_RENAMED) {
+    [[ord::get_db_block] findNet $old] rename $new
+}
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
 } else {

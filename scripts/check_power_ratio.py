@@ -10,7 +10,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from check_common import TILES, CannotRun, finish, guarded, latest_stage, level_netlist, need, run
+from check_common import (TILES, CannotRun, distinct_netlist, distinct_parasitics, finish, guarded, latest_stage,
+                          level_netlist, need, run)
 
 LIMITS_PCT = {"idle": 15.0, "half": 60.0}
 TESTS = ("workload", "idle", "half")
@@ -169,20 +170,36 @@ def difference(early, late, output, root):
 # Power of each level
 # ============================================================================
 
-def power(level, runs, folder, build, chosen, name):
+def layouts(build, folder, chosen):
+    """Each level's netlist for simulation, and its database, SPEF file and
+    renamed nets for the power sessions. A net that shares a cell's name is
+    renamed in the session too, so that the SPEF copy annotates it whole."""
+    found = {}
+    for level, (stage, database) in chosen.items():
+        netlist, renamed = distinct_netlist(level_netlist(build, level, folder, (stage, database)), folder / f"{level}.sim.v")
+        spef = ""
+        if stage == "final":
+            source = Path(build) / level / "final.spef"
+            need(source)
+            spef = str(distinct_parasitics(source, renamed, folder / f"{level}.spef"))
+        found[level] = {"netlist": netlist, "database": database, "spef": spef,
+                        "renamed": " ".join(f"{old} {new}" for old, new in renamed.items())}
+    return found
+
+
+def power(level, runs, folder, build, layout, name):
     """Standard-cell power in W of each (activity file, scope) pair, and the
     share of pins annotated."""
-    stage, database = chosen
-    spef = ""
-    if stage == "final":
-        spef = str(Path(build) / level / "final.spef")
-        need(spef)
     log = folder / f"power_{name}.log"
     output = run(["openroad", "-exit", "-no_init", "-threads", "1", "scripts/check_power.tcl"], log, RUN_S,
-                 env={"LEVEL": level, "BUILD_DIR": str(Path(build) / level), "POWER_ODB": str(database),
-                      "POWER_SPEF": spef, "POWER_RUNS": " ".join(f"{saif} {scope}" for saif, scope in runs)})
+                 env={"LEVEL": level, "BUILD_DIR": str(Path(build) / level), "POWER_ODB": str(layout["database"]),
+                      "POWER_SPEF": layout["spef"], "POWER_RENAMED": layout["renamed"],
+                      "POWER_RUNS": " ".join(f"{saif} {scope}" for saif, scope in runs)})
     if "POWER done" not in output:
         raise CannotRun(f"the power session of {level} did not finish, see {log}")
+    dropped = re.findall(r"^.*\.spef line \d+.*$", output, re.M)
+    if dropped:
+        raise CannotRun(f"{len(dropped)} warnings on reading the parasitics of {level}, first {dropped[0]!r}")
     found = []
     for part in output.split("POWER run ")[1:]:
         annotated = re.search(r"^Annotated (\d+) pin activities", part, re.M)
@@ -208,6 +225,7 @@ def check(args):
     # The stages are fixed at the start, so that a flow run that lands a
     # later database meanwhile does not mix two netlists
     chosen = {level: latest_stage(args.build, level) for level in ("srs_tile", "srs_top")}
+    layout = layouts(args.build, folder, chosen)
 
     if args.activity:
         source = Path(args.activity)
@@ -218,18 +236,16 @@ def check(args):
         tile_files = {(test, index): source / f"tile{index}_{test}.saif" for test in TESTS for index in range(TILES)}
         need(*top_files.values(), *tile_files.values())
     else:
-        tile_netlist = level_netlist(args.build, "srs_tile", folder, chosen["srs_tile"])
-        top_netlist = level_netlist(args.build, "srs_top", folder, chosen["srs_top"])
         spans = windows(folder)
         (folder / "windows.txt").write_text("".join(f"{test} {start} {end}\n" for test, (start, end) in spans.items()))
-        top_files = top_activity(folder, top_netlist, args.models, spans)
-        tile_files = tile_activity(folder, tile_netlist, args.models, spans)
+        top_files = top_activity(folder, layout["srs_top"]["netlist"], args.models, spans)
+        tile_files = tile_activity(folder, layout["srs_tile"]["netlist"], args.models, spans)
 
     # One session for the top and one for each run's tile copies
     sessions = [("srs_top", [(top_files[test], TOP_SCOPE) for test in TESTS], "srs_top")]
     sessions += [("srs_tile", [(tile_files[(test, index)], TILE_SCOPE) for index in range(TILES)], f"srs_tile_{test}")
                  for test in TESTS]
-    found = in_parallel(lambda session: power(*session[:2], folder, args.build, chosen[session[0]], session[2]),
+    found = in_parallel(lambda session: power(*session[:2], folder, args.build, layout[session[0]], session[2]),
                         [(level, tuple(runs), name) for level, runs, name in sessions])
     reports = {name: report for (_, _, name), report in found.items()}
 

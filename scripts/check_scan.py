@@ -9,8 +9,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from check_common import (CannotRun, TILES, cell_pins, finish, guarded, level_netlist, need, pin_directions,
-                          read_netlist, run)
+from check_common import (CannotRun, LEVELS, TILES, cell_pins, finish, guarded, level_netlist, need, pin_directions,
+                          read_netlist, run, distinct_netlist)
 
 PATTERN = 256
 BENCHES = {"srs_tile": "tests/scan/srs_tile_scan_tb.sv", "srs_top": "tests/scan/srs_top_scan_tb.sv"}
@@ -149,8 +149,9 @@ def simulate(level, netlists, models, folder, cycles):
     top = Path(bench).stem
     build = folder / "obj"
     hierarchy = ["--hierarchical", TILE_BLOCK] if level == "srs_top" else []
+    sources = [distinct_netlist(netlist, folder / f"{name}.sim.v")[0] for name, netlist in zip(LEVELS, netlists)]
     log = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", *hierarchy,
-               "--top-module", top, "--Mdir", str(build), "-o", "scan_sim", bench, *map(str, netlists), *models],
+               "--top-module", top, "--Mdir", str(build), "-o", "scan_sim", bench, *map(str, sources), *models],
               folder / "verilator.log", 3600)
     trace_file = folder / "shift.txt"
     output = run([str(build / "scan_sim"), f"+cycles={cycles}", f"+trace={trace_file}"], folder / "sim.log", 1800)

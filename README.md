@@ -11,8 +11,10 @@ of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
 The design is **not signed off**. The tile (`srs_tile`) is routed, streamed to
 GDS with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
-(run r05). The top (`srs_top`) is placed at full size at 1.0 GHz against the
-routed tile's views. Its clock tree, routing, GDS and sign-off run are open.
+(r05, and again in the run of `make signoff` at 2a570fe). The top (`srs_top`)
+has been routed and streamed to GDS, and its first whole sign-off run (r08)
+gave SIGNOFF FAIL with 21 checks passed; its misses stand in signoff/pending.
+The RTL is frozen at commit 5914bf5 (doc/specification.rst, section 8).
 
 ## Targets and results
 
@@ -22,9 +24,9 @@ figure, with the run that measured it. Records of the runs are in runs/.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, every check at SS and FF in func and shift | r05 (96ba1b7) |
-| Sign-off, top | SIGNOFF PASS | not yet run beyond lock, design, bench, mutants and the early checks | |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses in signoff/pending | r08 (4ffcc26) |
 | Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +107.8 ps setup slack, routed and extracted | r05 (96ba1b7) |
-| Clock `clk`, top | as above | +29.8 ps after placement, ideal clock | r04 (a0d638b) |
+| Clock `clk`, top | as above | +14.7 ps setup slack, routed and extracted; hold -48.4 ps at FF | r07 (3afe0aa) |
 | Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met after placement, ideal clock | r04 (a0d638b) |
 | Hold, tile | 8 ps uncertainty at SS and FF | +14.7 ps at SS, +3.1 ps at FF, extracted | r05 (96ba1b7) |
 | Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | tile passes sign-off; top passes `signoff run --early` | r05, a0d638b |
@@ -47,13 +49,24 @@ E = 3, the self-checking bench (nine runs, all passing), mutants over the bar,
 coverage over 90%, the tile from RTL to GDS and views with SIGNOFF PASS, and
 the top's placement within the target.
 
-Open: the top's clock tree, routing, GDS, views and sign-off run; the
-project's own scripts that need the routed top (scan shift through the top's
-own chains, flat timing and skew across the hierarchy, summed IR drop); the
-FF hold margin of the tile (+3.1 ps against the 5 ps the flow aims at for
-flat timing); and the RTL freeze. The own scripts are `make checks`; `make
-checks-fault` shows each of them failing on a bad input. Mutant survivors
-that no port can show are listed in doc/design_review.rst.
+Open: the top's sign-off misses listed in signoff/pending (hold at the
+banks' inputs, slew, clock pin slew, IR drop share, V6 spacing, structure,
+crossings and the rtl comparison); the project's own scripts on the routed
+top (scan shift through the top's chains, flat timing and skew across the
+hierarchy, summed IR drop, power ratio), which have not been run on a routed
+top that was kept; the top's ECO stage (`make top-eco`), whose detailed route
+crashed in r07; and the FF hold margin of the tile (+3.7 ps against the 5 ps
+that the flow aims at for flat timing). The own scripts are `make checks`;
+`make checks-fault` shows each of them failing on a bad input. Mutant
+survivors that no port can show are listed in doc/design_review.rst.
+
+`make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS
+and views, runs `signoff` on both, checks the bump file against the grid and
+runs the own checks (mk/signoff.mk). It takes about two hours and runs
+outside CI. Its first run is r08. A second run, at 2a570fe, built the tile
+and passed its sign-off (tile-build 1,815 s, signoff-tile 667 s); its top
+spent over three hours in global-route repair and detailed routing, and had
+not ended when this record was written.
 
 ## Test command
 
