@@ -106,15 +106,15 @@ set unit_watch_ps   50
 # margins and allowance
 set repair_corners    {SS FF}
 set hold_margin_ps    5
-set hold_allowance_ps 30
+set hold_allowance_ps 10
 
-# The routed and extracted top read hold up to 40 ps worse at SS and up to
-# 57 ps worse at the banks' inputs at FF than global routing had estimated
-# (runs r07 and r08). The allowance above covers the spine's registers. The
-# banks' clock pins get a hold uncertainty of the specification's 8 ps and
-# 25 ps more for the repair at global route, which with the margin and
-# allowance leaves 60 ps over the clock's own.
-set route_hold_macro_uncertainty {{fakeram_256x64 clk 33}}
+# The routed and extracted top read hold 17.6 to 34.2 ps short at the banks'
+# inputs in sign-off (r08), where global routing had estimated it met. The
+# banks' clock pins get the specification's 8 ps and 35 ps more for the repair
+# at global route. An allowance of 30 ps for every endpoint took 12,986
+# endpoints into that repair and over three hours of routing, so the spine's
+# registers keep a smaller one.
+set route_hold_macro_uncertainty {{fakeram_256x64 clk 43}}
 
 # The same run read slews up to 445 ps against the limit of 320 ps at SS on
 # 38 pins of long nets, which global routing had estimated within the limit.
