@@ -57,14 +57,18 @@ The top is a vertical spine between two columns of four tiles. West tiles 0
 to 3 are placed R0 with their pins facing east, and east tiles 4 to 7 MY, so
 one abstract serves all eight. Tiles are numbered from the south. Each
 channel between a tile and the spine is 10 um, within the 12 um allowed.
+The die is one row taller than the tiles need, so that the tiles can be
+moved onto the top's M4 tracks, where the router finds access to their pins.
 
-.. table:: Top outline at E = 3 (run r04)
+.. table:: Top outline at E = 3 (floorplan stage of flow/srs_top.floorplan.tcl)
 
    =======================  ==================================================
    Item                     Value
    =======================  ==================================================
    Width                    2 x (1.08 + 68.418 + 10) + 95 = 254.016 um
-   Height                   4 x 109.350 + 2 x 1.08 = 439.560 um
+   Height                   4 x 109.350 + 2 x 1.08 = 439.560 um, rounded up
+                            to whole 0.27 um rows with one spare row:
+                            439.830 um
    Spine                    95 um, two bank columns of 16.72 um and a central
                             logic column of 61.6 um
    Bank pitch               eight banks a column, one every 54.7 um

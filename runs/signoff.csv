@@ -5,15 +5,15 @@ srs_tile,bench_idle_start_ns,213.6
 srs_tile,bench_pixels_per_cycle,2.5233
 srs_tile,bench_steady_end_ns,20722
 srs_tile,bench_steady_start_ns,7736
-srs_tile,cell_area_um2,4484.56
+srs_tile,cell_area_um2,4484.41
 srs_tile,core_area_um2,7102.2
 srs_tile,die_area_um2,7481.51
 srs_tile,excepted_endpoints,0
 srs_tile,exceptions,3
-srs_tile,hold_slack_ns,0.003119
+srs_tile,hold_slack_ns,0.003666
 srs_tile,period_ns,1
-srs_tile,power_mw,7.4708
-srs_tile,setup_slack_ns,0.107809
+srs_tile,power_mw,7.47119
+srs_tile,setup_slack_ns,0.106745
 srs_tile,synth_cells,27155
 srs_tile,timed_endpoints,22606
-srs_tile,wire_length_um,123691
+srs_tile,wire_length_um,123703
