@@ -76,6 +76,51 @@ input_ns  = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["transfer_request", "bist_start_request", "error_clear_request", "bist_result_ack",
+          "transfer_ack", "bist_start_ack", "error_clear_ack", "bist_result_request"]
+reason = "request and acknowledge levels of the four-phase handshakes, each through an srs_sync"
+
+# Status levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["clk_released", "cfg_loaded", "status_busy", "status_errors"]
+reason = "clk-domain levels for STATUS and for the reload after a clk reset, each bit synchronized on its own"
+
+# Data held under a handshake
+[[crossing]]
+scheme = "qualified"
+from   = ["snapshot_width512", "snapshot_offsets"]
+to     = ["cfg_width512", "cfg_offsets"]
+reason = "the snapshot holds while the transfer request is high, and the copy loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bist_result"]
+to     = ["u_apb_regs.result_held"]
+reason = "the BIST result holds while its request is high, and is taken on the synchronized request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync_clk.stage1", "u_reset_sync_clk.stage2"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through srs_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_sync_pclk.stage1", "u_reset_sync_pclk.stage2"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through srs_reset_sync on pclk"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
