@@ -14,6 +14,7 @@ set period_ps  1000
 
 # Synthesis
 set clock_gate_min_flops 4
+set keep_equal_registers 0
 
 # Floorplan
 set outline_from   cells

@@ -22,6 +22,7 @@ set apb_period_ps 10000
 
 # Synthesis
 set clock_gate_min_flops 4
+set keep_equal_registers 1
 
 # Scan chains: clock, port bit
 set scan_chains   {{clk 16} {clk 17} {pclk 18}}

@@ -54,10 +54,47 @@ foreach module $black_box {
 # the generic ABC pass is skipped, because on this kit both leave 1 GHz paths too
 # slow at the slow corner.
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -extra-map $extra_map -run fine:check
+
+# The steps of synth -flatten -noabc. A level that keeps equal registers apart
+# runs each opt with -keepdc, since opt_merge would join registers that load
+# the same data (the slices that neighbouring tiles share, the banks' BIST
+# pipes). The register left starts from one state where the RTL's start from
+# two, and the comparison with the RTL can't prove what they feed.
+set opt_args [expr {$keep_equal_registers ? {-keepdc} : {}}]
+
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff {*}$opt_args
+fsm
+opt {*}$opt_args
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt {*}$opt_args
+memory -nomap
+opt_clean
+
+opt -fast -full {*}$opt_args
+memory_map
+opt -full {*}$opt_args
+techmap -map +/techmap.v -map $extra_map
+opt -fast {*}$opt_args
+
+# Registers that hold a constant still go
+opt_dff
+opt_clean
+
+hierarchy -check
+check
 chformal -remove
-opt -purge
+opt -purge {*}$opt_args
 
 # Clock gates on register enables
 clockgate -pos $clock_gate ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
