@@ -186,7 +186,17 @@ for {set round 1} {1} {incr round} {
                 error "cts: 16 rounds of delay buffers still leave a spine group [format %.1f $missing] ps early"
             }
             set master [expr {[llength $front] > 1 ? $clock_line_buffer : $trunk_delay_buffer}]
-            lassign [[[lindex $front 0] getInst] getLocation] x y
+
+            # A free group's first buffer goes to the middle of its registers.
+            # At the first register, one group's far end read 128 ps of clock
+            # slew against 60 ps at TT.
+            set x 0
+            set y 0
+            foreach pin $front {
+                lassign [[$pin getInst] getLocation] pin_x pin_y
+                set x [expr {$x + double($pin_x) / [llength $front]}]
+                set y [expr {$y + double($pin_y) / [llength $front]}]
+            }
             incr delays
             set front [list [delay_pins $front spine_group_$delays \
                 [expr {double($x) / $units}] [expr {double($y) / $units}] $master]]
