@@ -124,7 +124,8 @@ $(call stage,$(1),place,$(BUILD)/$(1)/pdn.odb flow/place.tcl flow/checks.tcl scr
 
 $(call stage,$(1),cts,$(BUILD)/$(1)/place.odb $(call stage_script,$(1),cts) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),cts.odb,$(OPENROAD_RUN) $(call stage_script,$(1),cts))
 $(call stage,$(1),route,$(BUILD)/$(1)/cts.odb $(call stage_script,$(1),route) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),route.odb,$(OPENROAD_RUN) $(call stage_script,$(1),route))
-$(if $(filter srs_top,$(1)),$(call stage,$(1),eco,$(BUILD)/$(1)/route.odb flow/eco.tcl $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),eco.odb,$(OPENROAD_RUN) flow/eco.tcl))
+$(if $(filter srs_top,$(1)),$(call stage,$(1),extract,$(BUILD)/$(1)/route.odb flow/extract.tcl $($(1)_SETTINGS) $($(1)_MACROS),route.spef,$(OPENROAD_RUN) flow/extract.tcl))
+$(if $(filter srs_top,$(1)),$(call stage,$(1),eco,$(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/eco.tcl $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),eco.odb,$(OPENROAD_RUN) flow/eco.tcl))
 $(call stage,$(1),final,$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb $(call stage_script,$(1),final) $($(1)_SETTINGS) $($(1)_SDC) $($(1)_MACROS),final.odb,FINAL_FROM=$($(1)_FINAL_FROM) $(OPENROAD_RUN) $(call stage_script,$(1),final))
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 

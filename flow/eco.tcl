@@ -2,10 +2,13 @@
 # eco.tcl : hold repair on the routed database from extraction
 # ============================================================================
 #
-# make top-eco. Not on the way to the final stage: in its first run on the
-# routed top, detailed_route stopped with a segmentation fault after
-# "bp.y() >= ep.y()" errors, with 36 hold buffers inserted and 3,900 nets to
-# route again.
+# make top-eco. Not on the way to the final stage. In its first run on the
+# routed top, with the extraction in the same session, detailed_route stopped
+# with a segmentation fault after "bp.y() >= ep.y()" errors. With the SPEF of
+# flow/extract.tcl (r09), 184 cells were added, and the router went through
+# its first iteration (1,202 violations left) and half of the second without
+# that error before it was stopped to free memory. Each iteration took 11 to
+# 20 minutes at 8 threads, since the changed nets lie all over the die.
 
 source flow/common.tcl
 
@@ -18,17 +21,14 @@ foreach adjustment $route_adjustments {
 }
 
 # ============================================================================
-# Extraction
+# Parasitics
 # ============================================================================
 
 # Routed clock lines to the banks came out later than global routing had
 # estimated them, which left the banks' 50 ps hold short by up to 48 ps at
-# FF. Hold is repaired here from the extracted wires instead.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
+# FF. Hold is repaired here on the parasitics of flow/extract.tcl.
 foreach corner $repair_corners {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/route.spef
 }
 report_stage_timing eco.before $repair_corners "Routed $design before the ECO, extracted, [join $repair_corners { and }], [file tail $sdc_func]"
 
@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# buffer_ports passes over inputs under case analysis, so their nets are
+# driven by the port alone, and repair leaves them so. test_mode's net read
+# 535 ps of slew at SS against 320 ps in sign-off (r09).
+foreach port {test_mode} {
+    insert_buffer -buffer_cell $port_buffer -net $port -buffer_name input_$port
+}
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Only new and resized cells move in legalization.
@@ -83,7 +91,15 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed new, resized or moved, [dict size $nets] nets routed again"
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "eco: $added cells added, $resized resized, [expr {$changed - $added - $resized}] moved, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
 
 # ============================================================================
