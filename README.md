@@ -11,9 +11,11 @@ of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
 The design is **not signed off**. The tile (`srs_tile`) is routed, streamed to
 GDS with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
-(r05, and again in the run of `make signoff` at 2a570fe). The top (`srs_top`)
-has been routed and streamed to GDS, and its first whole sign-off run (r08)
-gave SIGNOFF FAIL with 21 checks passed; its misses stand in signoff/pending.
+(r05, and again at 914cd18 in r09). The top (`srs_top`) is routed and streamed
+to GDS, and its latest whole sign-off run (r09) passed setup at every corner
+and 21 checks. Its misses (hold at 40 endpoints, one unbuffered port net, the
+clock pin slew of one register group, the IR drop share, and the crossings
+and RTL comparison that later commits address) stand in signoff/pending.
 The RTL is frozen at commit 5914bf5 (doc/specification.rst, section 8).
 
 ## Targets and results
@@ -24,17 +26,17 @@ figure, with the run that measured it. Records of the runs are in runs/.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, every check at SS and FF in func and shift | r05 (96ba1b7) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses in signoff/pending | r08 (4ffcc26) |
-| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +107.8 ps setup slack, routed and extracted | r05 (96ba1b7) |
-| Clock `clk`, top | as above | +14.7 ps setup slack, routed and extracted; hold -48.4 ps at FF | r07 (3afe0aa) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses in signoff/pending | r09 (914cd18) |
+| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +106.7 ps setup slack in sign-off | r09 (914cd18) |
+| Clock `clk`, top | as above | +29.2 ps setup slack at SS in sign-off; hold -18.0 ps at FF (40 endpoints) | r09 (914cd18) |
 | Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met after placement, ideal clock | r04 (a0d638b) |
-| Hold, tile | 8 ps uncertainty at SS and FF | +14.7 ps at SS, +3.1 ps at FF, extracted | r05 (96ba1b7) |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | tile passes sign-off; top passes `signoff run --early` | r05, a0d638b |
-| Clock skew | at most 100 ps through the hierarchy | tile alone 49.8 ps among its registers; top not yet measured | r05 (96ba1b7) |
-| SLVT share | at most 35% at each level | tile 6.0% (final), top 6.9% (placed) | r05, r04 |
-| Static IR drop | at most 3% per rail at 1.25 times full load | tile 0.25% of its 0.5% share; top not yet measured | r05 (96ba1b7) |
-| Idle power | at most 15% of full load | 11.0% (placed top, estimated parasitics) | `make check-power-ratio` (96ba1b7) |
-| 512-pixel power | at most 60% of full load | 59.9% (placed top, estimated parasitics) | `make check-power-ratio` (96ba1b7) |
+| Hold, tile | 8 ps uncertainty at SS and FF | +14.5 ps at SS, +3.7 ps at FF in sign-off | r09 (914cd18) |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `scan_in[14]` misses by 23.9 ps in func mode | r09 (914cd18) |
+| Clock skew | at most 100 ps through the hierarchy | 138.5 ps at SS over both levels' `clk` registers (flat) | r09 (914cd18) |
+| SLVT share | at most 35% at each level | tile 6.0%, top 4.8% (final) | r09 (914cd18) |
+| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.56%, VSS 2.71% (both levels added); top VSS 1.922% against its 1.9% share | r09 (914cd18) |
+| Idle power | at most 15% of full load | 9.4% (final netlists, extracted) | r09 (914cd18) |
+| 512-pixel power | at most 60% of full load | 58.1% (final netlists, extracted) | r09 (914cd18) |
 | Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.019 | bench workload (8c935ec) |
 | Size | about 201,000 cells | 249,354 synthesized cells at E = 3 (8 x 27,155 + 32,114) | r01 (8c935ec) |
 | Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% placed | r03 (a0d638b) |
@@ -49,24 +51,26 @@ E = 3, the self-checking bench (nine runs, all passing), mutants over the bar,
 coverage over 90%, the tile from RTL to GDS and views with SIGNOFF PASS, and
 the top's placement within the target.
 
-Open: the top's sign-off misses listed in signoff/pending (hold at the
-banks' inputs, slew, clock pin slew, IR drop share, V6 spacing, structure,
-crossings and the rtl comparison); the project's own scripts on the routed
-top (scan shift through the top's chains, flat timing and skew across the
-hierarchy, summed IR drop, power ratio), which have not been run on a routed
-top that was kept; the top's ECO stage (`make top-eco`), whose detailed route
-crashed in r07; and the FF hold margin of the tile (+3.7 ps against the 5 ps
-that the flow aims at for flat timing). The own scripts are `make checks`;
-`make checks-fault` shows each of them failing on a bad input. Mutant
+Open: the top's sign-off misses listed in signoff/pending (hold at 40
+endpoints, the slew of the unbuffered `test_mode` net, the clock pin slew of
+one register group, and the top's IR drop share); flat timing across the
+hierarchy (one scan input port's setup, the same hold misses, and 138.5 ps of
+`clk` skew between spine and tile registers); the top's ECO stage
+(`make top-eco`), which is not yet on the way to the final stage; and the FF
+hold margin of the tile (+3.7 ps against the 5 ps that the flow aims at for
+flat timing). Scan shift, the four-state reset check, the SLVT share, the
+summed IR drop and the power ratios pass on the routed top (r09). The own
+scripts are `make checks`; `make checks-fault` shows each of them failing on
+a bad input. Mutant
 survivors that no port can show are listed in doc/design_review.rst.
 
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS
 and views, runs `signoff` on both, checks the bump file against the grid and
-runs the own checks (mk/signoff.mk). It takes about two hours and runs
-outside CI. Its first run is r08. A second run, at 2a570fe, built the tile
-and passed its sign-off (tile-build 1,815 s, signoff-tile 667 s); its top
-spent over three hours in global-route repair and detailed routing, and had
-not ended when this record was written.
+runs the own checks (mk/signoff.mk). It runs outside CI. Its first run is
+r08. A second run, at 2a570fe, built the tile and passed its sign-off; its
+top spent over three hours in the hold repair at global route, with an
+allowance of 30 ps, and was stopped unfinished. In r09 the top took 5,552 s
+from synthesis to views, with an allowance of 10 ps.
 
 ## Test command
 
