@@ -25,7 +25,10 @@ and the top's at the bump feed points on M9.
 The top's figures below come from the routed top of run r07 (commit
 3afe0aa, runs/r07_top_route.rst), before its first whole sign-off run. The
 first whole sign-off run (r08, runs/r08_signoff_first.rst) read 98.108 mW for
-the top over the whole run and 1.935% of drop on VSS. In the r07 database 92
+the top over the whole run and 1.935% of drop on VSS, and the run of r09
+(runs/r09_top_signoff.rst) 98.244 mW, 1.797% on VDD and 1.922% on VSS, with
+2.56% and 2.71% for both levels added at 1.25 times full load. In the r07
+database 92
 clock-line buffers carry the name of the net that they drive, which Verilator
 and the timer's SPEF reader do not accept, so for these runs they were
 renamed in a copy of the database. No connection was changed.
