@@ -28,8 +28,9 @@ first column.
    r07_top_route.rst               srs_top     3afe0aa   final      +14.7     --         -48.4     0      --
    r08_signoff_first.rst           both        4ffcc26   sign-off   --        --         -34.2     --     --
    r09_top_signoff.rst             srs_top     914cd18   sign-off   +29.2     0.0        -18.0     0      6,506
+   r10_top_keep_registers.rst      srs_top     2afd9bc   sign-off   +39.4     0.0        -21.8     0      6,799
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 and r09 it is the top's sign-off hold slack at FF in func mode.
+for r08 to r10 it is the top's sign-off hold slack at FF in func mode.

@@ -12,10 +12,10 @@ of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 The design is **not signed off**. The tile (`srs_tile`) is routed, streamed to
 GDS with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
 (r05, and again at 914cd18 in r09). The top (`srs_top`) is routed and streamed
-to GDS, and its latest whole sign-off run (r09) passed setup at every corner
-and 21 checks. Its misses (hold at 40 endpoints, one unbuffered port net, the
-clock pin slew of one register group, the IR drop share, and the crossings
-and RTL comparison that later commits address) stand in signoff/pending.
+to GDS, and its latest whole sign-off run (r10, at 2afd9bc) passed 25 checks,
+among them setup at every corner, the RTL comparison, crossings, DRC and LVS.
+Its misses (hold at FF, one unbuffered port net, clock pin slew and port skew)
+stand in signoff/pending.
 The RTL is frozen at commit 5914bf5 (doc/specification.rst, section 8).
 
 ## Targets and results
@@ -26,19 +26,19 @@ figure, with the run that measured it. Records of the runs are in runs/.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, every check at SS and FF in func and shift | r05 (96ba1b7) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; misses in signoff/pending | r09 (914cd18) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; misses in signoff/pending | r10 (2afd9bc) |
 | Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +106.7 ps setup slack in sign-off | r09 (914cd18) |
-| Clock `clk`, top | as above | +29.2 ps setup slack at SS in sign-off; hold -18.0 ps at FF (40 endpoints) | r09 (914cd18) |
+| Clock `clk`, top | as above | +39.4 ps setup slack at SS in sign-off; hold +12.3 ps at SS, -21.8 ps at FF (433 endpoints) | r10 (2afd9bc) |
 | Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met after placement, ideal clock | r04 (a0d638b) |
 | Hold, tile | 8 ps uncertainty at SS and FF | +14.5 ps at SS, +3.7 ps at FF in sign-off | r09 (914cd18) |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `scan_in[14]` misses by 23.9 ps in func mode | r09 (914cd18) |
-| Clock skew | at most 100 ps through the hierarchy | 138.5 ps at SS over both levels' `clk` registers (flat) | r09 (914cd18) |
-| SLVT share | at most 35% at each level | tile 6.0%, top 4.8% (final) | r09 (914cd18) |
-| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.56%, VSS 2.71% (both levels added); top VSS 1.922% against its 1.9% share | r09 (914cd18) |
-| Idle power | at most 15% of full load | 9.4% (final netlists, extracted) | r09 (914cd18) |
-| 512-pixel power | at most 60% of full load | 58.1% (final netlists, extracted) | r09 (914cd18) |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `m_axis_res_tready` misses by 15.3 ps | r10 (2afd9bc) |
+| Clock skew | at most 100 ps through the hierarchy | 146.3 ps at SS over both levels' `clk` registers (flat) | r10 (2afd9bc) |
+| SLVT share | at most 35% at each level | tile 6.0%, top 3.9% (final) | r10 (2afd9bc) |
+| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.49%, VSS 2.48% (both levels added); top 1.744% within its 1.9% share | r10 (2afd9bc) |
+| Idle power | at most 15% of full load | 9.6% (final netlists, extracted) | r10 (2afd9bc) |
+| 512-pixel power | at most 60% of full load | 58.4% (final netlists, extracted) | r10 (2afd9bc) |
 | Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.019 | bench workload (8c935ec) |
-| Size | about 201,000 cells | 249,354 synthesized cells at E = 3 (8 x 27,155 + 32,114) | r01 (8c935ec) |
+| Size | about 201,000 cells | 250,359 synthesized cells at E = 3 (8 x 27,155 + 33,119), with equal registers kept apart at the top | r10 (2afd9bc) |
 | Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% placed | r03 (a0d638b) |
 | Tile channels | at most 12 um | 10 um | r04 (a0d638b) |
 
@@ -51,15 +51,14 @@ E = 3, the self-checking bench (nine runs, all passing), mutants over the bar,
 coverage over 90%, the tile from RTL to GDS and views with SIGNOFF PASS, and
 the top's placement within the target.
 
-Open: the top's sign-off misses listed in signoff/pending (hold at 40
-endpoints, the slew of the unbuffered `test_mode` net, the clock pin slew of
-one register group, and the top's IR drop share); flat timing across the
-hierarchy (one scan input port's setup, the same hold misses, and 138.5 ps of
-`clk` skew between spine and tile registers); the top's ECO stage
+Open: the top's sign-off misses listed in signoff/pending (hold at FF, the
+slew of the unbuffered `test_mode` net, clock pin slew and port skew); flat
+timing across the hierarchy (one input port's setup, hold into a tile, and
+146.3 ps of `clk` skew between bank and tile registers); the top's ECO stage
 (`make top-eco`), which is not yet on the way to the final stage; and the FF
 hold margin of the tile (+3.7 ps against the 5 ps that the flow aims at for
 flat timing). Scan shift, the four-state reset check, the SLVT share, the
-summed IR drop and the power ratios pass on the routed top (r09). The own
+summed IR drop and the power ratios pass on the routed top (r09, r10). The own
 scripts are `make checks`; `make checks-fault` shows each of them failing on
 a bad input. Mutant
 survivors that no port can show are listed in doc/design_review.rst.
