@@ -27,7 +27,9 @@ The top's figures below come from the routed top of run r07 (commit
 first whole sign-off run (r08, runs/r08_signoff_first.rst) read 98.108 mW for
 the top over the whole run and 1.935% of drop on VSS, and the run of r09
 (runs/r09_top_signoff.rst) 98.244 mW, 1.797% on VDD and 1.922% on VSS, with
-2.56% and 2.71% for both levels added at 1.25 times full load. In the r07
+2.56% and 2.71% for both levels added at 1.25 times full load. The run of
+r10 (runs/r10_top_keep_registers.rst), with 557 more registers kept apart,
+read 99.20 mW and 1.744% of drop, and 2.49% for both levels added. In the r07
 database 92
 clock-line buffers carry the name of the net that they drive, which Verilator
 and the timer's SPEF reader do not accept, so for these runs they were
