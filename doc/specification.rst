@@ -188,7 +188,7 @@ The first synthesis replaces these figures (section 8).
 
 The clocks are asynchronous. Every signal between them crosses through a
 two-flop synchronizer (``srs_sync``), either alone as a level or as the
-qualifier of held data (section 6.6).
+qualifier of held data (section 6.3).
 
 4.2 Resets
 ----------
