@@ -66,10 +66,11 @@ the workload is 99.20 mW.
                                                                     the group arrives 83 ps after the launching one
    electrical   slew up to 610 ps against 320 ps at SS, 18 pins     the ``test_mode`` net, which the port drives with
                                                                     no buffer (as in r09)
-   clocks       clock pin slew 154.0 ps against 60 ps at TT, 45 of  not yet diagnosed; the group buffer moved to its
-                8,736 pins (``slice_pixels[31]``); port skew 52.9   registers' middle cleared r09's 56 pins at
-                ps against 50 ps at SS (``gen_bank[0]``'s           ``u_collector``
-                ``pending[2]``)
+   clocks       clock pin slew 154.0 ps against 60 ps at TT, 45 of  the tree builder's leaf under the gate of
+                8,736 pins (``slice_pixels[31]``); port skew 52.9   ``slice_pixels`` drives 20 registers spread over
+                ps against 50 ps at SS (``gen_bank[0]``'s           164 um, the farthest 130 um from its BUFx8; the
+                ``pending[2]``)                                     port skew is not yet diagnosed, and r09's 56 pins
+                                                                    at ``u_collector`` are clear
    ===========  ==================================================  ==================================================
 
 Own checks
