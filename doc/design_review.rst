@@ -107,26 +107,26 @@ listed here as weaknesses of the verification.
 =======================================
 
 The covers of R6, R7, R8, R15, R16 and R18 ran with the first routed top
-(r07) and the first whole sign-off run (r08). Their state is given below.
+(r07), the first whole sign-off run (r08) and the top's later sign-off runs
+(r09, r10). Their state is given below.
 
 .. table:: Implementation findings and their runs
 
    =====  ================================================================  ============
    Id     Result                                                            Run
    =====  ================================================================  ============
-   R6     the top's power check passed at 98.108 mW with 0.10 mW a bank     r08
+   R6     the top's power check passed at 99.20 mW with 0.10 mW a bank      r10
           added over the Liberty's bank power; enable counts of each bank
           are in doc/power.rst
-   R7     ir passed at the tile (0.25%) and missed at the top (VSS 1.935%   r05, r08
-          against its 1.9% share); the summed drop was estimated at 2.63%
-          (whole run) and 2.91% (steady) on the r07 database, and
-          scripts/check_ir_sum.py has not yet run on a top sign-off report
+   R7     ir passed at the tile (0.25%) and at the top (1.744% against     r05, r10
+          its 1.9% share); scripts/check_ir_sum.py read VDD 2.49% and VSS
+          2.48% at 1.25 times full load (limit 3%)
    R8     the floorplan check and its fault case pass in CI                 CI
    R15    no GCell over capacity after the top's clock tree; the busiest    r07
           windows are the channels beside the tiles (99% of vertical
           tracks) and M2 in the spine's middle
-   R16    files.synth of the top holds 32,251 cells; size passed            r08
-   R18    sdc passed; slack failed, with no miss at an APB port (its        r08
-          misses were hold at the banks and the spine, and shift paths
-          from rst_n)
+   R16    files.synth of the top holds 33,119 cells with equal registers   r10
+          kept apart; size passed
+   R18    sdc passed; slack failed, with no miss at an APB port (its        r10
+          misses are hold at FF in the spine, in func and shift)
    =====  ================================================================  ============
