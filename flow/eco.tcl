@@ -7,8 +7,10 @@
 # with a segmentation fault after "bp.y() >= ep.y()" errors. With the SPEF of
 # flow/extract.tcl (r09), 184 cells were added, and the router went through
 # its first iteration (1,202 violations left) and half of the second without
-# that error before it was stopped to free memory. Each iteration took 11 to
-# 20 minutes at 8 threads, since the changed nets lie all over the die.
+# that error before it was stopped to free memory. On r10, with 952 cells
+# added, it left 1,279 and then 409 violations, and stopped in its third
+# iteration with DRT-1231 (no access point) at a register's D pin on a net
+# that the ECO had not touched. Each iteration took 10 to 25 minutes.
 
 source flow/common.tcl
 

@@ -107,6 +107,10 @@ by hand on this build's routed database, because the folder's stamps name
 another path and make would have built the tile again. The repair found 804 hold
 endpoints on the extracted wires and inserted 949 hold buffers, with the
 ``test_mode`` buffer, 2 buffers for slew and 8 resized cells. Detailed routing
-of the 1,910 nets touched was still running when this record was written.
+of the 1,910 nets touched left 1,279 violations after its first iteration and
+409 after its second, and stopped in the third with DRT-1231: the D pin of
+``bank_data[98]``, on a net that the ECO had not touched, had no access point
+left. Destroying such a net's wires as well, and routing again, is the next
+step.
 
-Not checked here: the ECO's routed result, and a sign-off of it.
+Not checked here: a routed ECO result, and a sign-off of it.
