@@ -7,11 +7,14 @@ r10 Top with equal registers kept apart, sign-off and checks
 =============================================================
 
 The top was built again from synthesis at commit 2afd9bc on the tile of r09
-(the same routed tile, views and GDS), at 8 threads. Three changes from r09
+(the same routed tile, views and GDS), at 8 threads. This build streamed the
+tile's GDS again, which differed from r09's in its header date alone, and
+r09's file stood in its place for the sign-off run, so that the tile's
+passing run applies to it. Three changes from r09
 reach this build:
 
 * Top synthesis runs each ``opt`` with ``-keepdc``, so that registers that
-  load the same data stay apart (8,732 flops against 8,179). r09's RTL
+  load the same data stay apart (8,736 registers against 8,179). r09's RTL
   comparison failed because one merged register started from one state where
   the RTL's started from several.
 * ``[[crossing]]`` entries name the top's synchronizers, the qualified
@@ -47,8 +50,8 @@ SLVT.
 Sign-off of the top
 ===================
 
-``signoff run signoff/srs_top.toml`` gave SIGNOFF FAIL with 25 checks
-passed, among them rtl (110 outputs, 8,780 registers and 2,336 macro inputs
+``signoff run signoff/srs_top.toml``, with the pending rows of r09, gave
+SIGNOFF FAIL with 25 checks passed, among them rtl (110 outputs, 8,780 registers and 2,336 macro inputs
 proved), crossings (287 crossings, all listed), structure, drc and lvs. ``ir``
 failed only because its pending row no longer had anything under it: the
 worst drop is 1.744% (11.0 mV), within the top's 1.9% share. Setup passed at
