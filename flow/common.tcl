@@ -21,6 +21,9 @@ set site_name asap7sc7p5t
 set row_um    0.27
 set site_um   0.054
 
+# The kit's default_max_transition at every corner, which sign-off holds
+set slew_limit_ps 320
+
 # Flops and clock buffers take the first flavour named.
 set vt_flavours {LVT RVT SLVT}
 set vt_tags     {LVT L RVT R SLVT SL}
@@ -103,6 +106,23 @@ proc load_checkpoint {stage sdc {corners {SS}}} {
     read_sdc $sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+}
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# the SDC chooses that register when it is read. A stage that times a built
+# tree reads the SDC again once its own parasitics are in place, or the
+# reference is chosen on other wires than those it then times: read ahead of
+# the SPEF on r11's routed top, the reference arrived 12.4 ps after the mean
+# at FF, and the ECO read port hold better than sign-off did. The parasitics
+# are set again afterwards, since the mean arrival reduced each net's
+# parasitics with the loads then set.
+proc reread_constraints {sdc parasitics} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    uplevel #0 $parasitics
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        puts "reference [string map {, { }} $key]"
+    }
 }
 
 proc save_checkpoint {stage} {

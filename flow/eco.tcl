@@ -116,6 +116,86 @@ proc neighbour_nets {insts sites} {
 }
 
 # ============================================================================
+# Slew on the extracted parasitics
+# ============================================================================
+
+# repair_design times a routed net on estimates (EST-0027: wire load models)
+# and not on the SPEF read here. On r11 it left three slice drivers that
+# extraction and sign-off read at up to 335.4 ps against 320 ps. Each driver
+# whose slew on the extracted parasitics is over the limit less the margin is
+# sized up one drive strength at a time until it is under it. Its net keeps
+# its extracted parasitics while it is sized, so the slew is read again at
+# each step.
+
+# Larger drive strengths of the same cell and flavour, smallest first, with
+# the cells kept out of mapping and repair left out
+proc drive_ladder {master_name} {
+    if {![regexp {^(.*?x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master_name -> base size fast suffix]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^[string map {. \\.} $base](\\d+)(f?)$suffix\$" $name -> other]} {
+                continue
+            }
+            if {$other <= $size} {
+                continue
+            }
+            set kept 1
+            foreach pattern $::dont_use {
+                if {[string match $pattern $name]} {
+                    set kept 0
+                }
+            }
+            if {$kept} {
+                lappend found [list $other $name]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc upsize_slew_drivers {limit_ps margin_pct} {
+    set target [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set sized 0
+    set missed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            if {$slew <= $target} {
+                continue
+            }
+            set from [$master getName]
+            foreach name [drive_ladder $from] {
+                replace_cell [get_cells [$inst getName]] $name
+                set slew [get_property $pin slew_max]
+                if {$slew <= $target} {
+                    break
+                }
+            }
+            if {$slew <= $target} {
+                incr sized
+            } else {
+                incr missed
+            }
+            puts [format "eco: %s %s sized to %s, slew %.1f ps" [$inst getName] $from [[$inst getMaster] getName] $slew]
+        }
+    }
+    puts [format "eco: %d drivers sized under %.1f ps, %d still over it" $sized $target $missed]
+}
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 
@@ -124,6 +204,11 @@ proc neighbour_nets {insts sites} {
 # FF. Hold is repaired here on the parasitics of flow/extract.tcl.
 foreach corner $repair_corners {
     read_spef -corner $corner $build/route.spef
+}
+reread_constraints $sdc_func {
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $::build/route.spef
+    }
 }
 report_stage_timing eco.before $repair_corners "Routed $design before the ECO, extracted, [join $repair_corners { and }], [file tail $sdc_func]"
 
@@ -139,6 +224,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+upsize_slew_drivers $slew_limit_ps 10
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # ============================================================================

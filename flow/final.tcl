@@ -46,6 +46,11 @@ write_spef $build/final.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $build/final.spef
 }
+reread_constraints $sdc_func {
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $::build/final.spef
+    }
+}
 
 # ============================================================================
 # Reports

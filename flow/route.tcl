@@ -8,6 +8,21 @@ set ::clock_tree_built 1
 load_checkpoint cts $sdc_func $repair_corners
 set_propagated_clock [all_clocks]
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach adjustment $route_adjustments {
+    set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Without -allow_congestion the router stops on any overflow (GRT-0116), so
+# every later step starts from a route with none.
+global_route -congestion_iterations 100 -congestion_report_file $build/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+reread_constraints $sdc_func {estimate_parasitics -global_routing}
+
 # Extraction of a routed level can read hold at a macro's inputs worse than
 # global routing estimates it. For this stage's repair alone, such a macro's
 # clock pin gets a larger hold uncertainty: cell, clock pin, uncertainty in
@@ -25,19 +40,6 @@ foreach entry $route_hold_macro_uncertainty {
     set_clock_uncertainty -hold $uncertainty_ps $pins
     puts "route: hold uncertainty of $uncertainty_ps ps at [llength $pins] $cell $pin pins for the repair"
 }
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach adjustment $route_adjustments {
-    set_global_routing_layer_adjustment {*}$adjustment
-}
-
-# ============================================================================
-# Global route
-# ============================================================================
-
-# Without -allow_congestion the router stops on any overflow (GRT-0116), so
-# every later step starts from a route with none.
-global_route -congestion_iterations 100 -congestion_report_file $build/route.congestion.rpt -verbose
-estimate_parasitics -global_routing
 report_stage_timing route.global $repair_corners "Global route of $design before repair, [join $repair_corners { and }], [file tail $sdc_func]"
 
 # Repair on global route parasitics

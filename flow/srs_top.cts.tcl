@@ -654,11 +654,10 @@ report_cts -out_file $build/cts.tree.txt
 scan_reorder_leaves $scan_chains $scan_not_last
 
 # Port budgets count from the tree's mean arrival once it is built, so the
-# constraints are read again.
+# constraints are read again with the placement's estimates in place.
 set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_constraints $sdc_func {estimate_parasitics -placement}
 report_stage_timing cts.tree $repair_corners "Clock tree of $design before repair, [join $repair_corners { and }], [file tail $sdc_func]"
 
 # ============================================================================
