@@ -121,11 +121,11 @@ proc neighbour_nets {insts sites} {
 
 # repair_design times a routed net on estimates (EST-0027: wire load models)
 # and not on the SPEF read here. On r11 it left three slice drivers that
-# extraction and sign-off read at up to 335.4 ps against 320 ps. Each driver
-# whose slew on the extracted parasitics is over the limit less the margin is
-# sized up one drive strength at a time until it is under it. Its net keeps
-# its extracted parasitics while it is sized, so the slew is read again at
-# each step.
+# extraction and sign-off read at up to 335.4 ps against 320 ps. The driver
+# of each signal net whose slew on the extracted parasitics, at the driver or
+# at a load, is over the limit less the margin is sized up one drive strength
+# at a time until it is under it. The net keeps its extracted parasitics
+# while its driver is sized, so the slew is read again at each step.
 
 # Larger drive strengths of the same cell and flavour, smallest first, with
 # the cells kept out of mapping and repair left out
@@ -161,36 +161,49 @@ proc upsize_slew_drivers {limit_ps margin_pct} {
     set target [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
     set sized 0
     set missed 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            # The slew limit binds the cells' pins. A tile's Liberty sets no
+            # limit at its pins, and sign-off judges none there.
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            set slew [get_property $pin slew_max]
-            if {$slew <= $target} {
-                continue
-            }
-            set from [$master getName]
-            foreach name [drive_ladder $from] {
-                replace_cell [get_cells [$inst getName]] $name
-                set slew [get_property $pin slew_max]
-                if {$slew <= $target} {
-                    break
-                }
-            }
-            if {$slew <= $target} {
-                incr sized
-            } else {
-                incr missed
-            }
-            puts [format "eco: %s %s sized to %s, slew %.1f ps" [$inst getName] $from [[$inst getMaster] getName] $slew]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$slew <= $target} {
+            continue
         }
+        set from [$master getName]
+        foreach name [drive_ladder $from] {
+            replace_cell [get_cells [$inst getName]] $name
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+            if {$slew <= $target} {
+                break
+            }
+        }
+        if {$slew <= $target} {
+            incr sized
+        } else {
+            incr missed
+        }
+        puts [format "eco: %s on %s, %s sized to %s, slew %.1f ps" [$inst getName] [$net getName] \
+            $from [[$inst getMaster] getName] $slew]
     }
     puts [format "eco: %d drivers sized under %.1f ps, %d still over it" $sized $target $missed]
 }
