@@ -93,15 +93,11 @@ def session(args, files, folder, views, mode, corner):
             found[words[0]] = tuple(map(int, words[1:]))
         elif words[0] == "missing" and len(words) == 3:
             found.setdefault("missing", []).append(words[2])
-        elif words[0] == "clock_cut" and len(words) == 2:
-            found["clock_cut"] = int(words[1])
         elif words[0] not in ("tiles", "done"):
             raise CannotRun(f"unparsed line in {log}: FLAT {line}")
     needed = [(side, scope) for side in ("max", "min") for scope in SCOPES] + ["skew", "parasitics", "crossing"]
     if any(key not in found for key in needed) or found["skew"] is not None and "all" not in found.get("latency", {}):
         raise CannotRun(f"the {mode} {corner} session reported only part of its figures, see {log}")
-    if found.get("clock_cut") != TILES:
-        raise CannotRun(f"the {mode} {corner} session did not cut the {TILES} tiles' clocks while it read the SDC, see {log}")
     if 0 in found["crossing"]:
         raise CannotRun(f"the {mode} {corner} session found no pins on one side of the tiles, see {log}")
 

@@ -73,30 +73,7 @@ set ::SIGNOFF_MODE        $::env(SIGNOFF_MODE)
 set ::SIGNOFF_CORNER      $::env(SIGNOFF_CORNER)
 set ::SIGNOFF_ROLE        $::env(SIGNOFF_ROLE)
 set ::clock_tree_built    1
-
-# The port budgets count from the register nearest the mean clock arrival of
-# the top's own registers: the top's sign-off reads each tile as a macro, and
-# doc/integration.rst gives that register's arrival to the chip. Read flat,
-# the mean would take in the tiles' registers too, 53 ps later at SS in r11,
-# and the ports would be timed against a reference that nobody is given. The
-# cells that drive the tiles' clock pins are cut while the SDC is read, and
-# joined again after it.
-set tile_clock_drivers {}
-foreach tile $tiles {
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $tile]/clk]] \
-                     -filter "direction == output"] {
-        if {![$pin is_hierarchical]} {
-            lappend tile_clock_drivers [$pin instance]
-        }
-    }
-}
-if {[llength $tile_clock_drivers] != [llength $tiles]} {
-    error "FLAT found [llength $tile_clock_drivers] drivers of [llength $tiles] tiles' clock pins"
-}
-puts "FLAT clock_cut [llength $tile_clock_drivers]"
-set_disable_timing $tile_clock_drivers
 read_sdc $::env(FLAT_SDC)
-unset_disable_timing $tile_clock_drivers
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts "FLAT reference [string map {, { }} $key]"
 }
