@@ -30,11 +30,13 @@ first column.
    r09_top_signoff.rst             srs_top     914cd18   sign-off   +29.2     0.0        -18.0     0      6,506
    r10_top_keep_registers.rst      srs_top     2afd9bc   sign-off   +39.4     0.0        -21.8     0      6,799
    r11_top_clock_tree.rst          srs_top     c4ebaa9   sign-off   +47.6     0.0        -1.5      0      6,564
+   r12_release.rst                 srs_tile    6d9a14d   sign-off   +109.6    0.0        +4.8      0      4,265
+   r12_release.rst                 srs_top     9f664cf   sign-off   +9.3      0.0        +6.6      0      6,291
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 to r11 it is the top's sign-off hold slack at FF in func mode.
+for r08 to r12 it is the sign-off hold slack at FF in func mode.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -47,4 +49,6 @@ by the pin that each chain of them serves.
    r09   srs_top   13,125  7,179   5,025       921
    r11   srs_tile  4,102   3,439   663         0
    r11   srs_top   7,573   4,368   2,300       905
+   r12   srs_tile  872     224     648         0
+   r12   srs_top   3,962   871     2,604       487
    ====  ========  ======  ======  ==========  ==========
