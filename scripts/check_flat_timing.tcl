@@ -64,8 +64,10 @@ puts "FLAT parasitics [dict get $counts unannotated] [dict get $counts partially
 # Constraints
 # ============================================================================
 
-# The SDC is read as sign-off reads it: with the mode and corner named, and
-# with the tree built, so that the port budgets count from the mean arrival.
+# The SDC is read as sign-off reads it, with the mode and corner named and the
+# tree built. Its port budgets count from the register that the top alone
+# chooses (flat_reference.tcl), because the mean over both levels lies later
+# than the top's own mean, which is the reference given to the chip.
 set ::env(SIGNOFF_MODE)   $::env(FLAT_MODE)
 set ::env(SIGNOFF_CORNER) $::env(FLAT_CORNER)
 set ::env(SIGNOFF_ROLE)   [dict get {SS slow FF fast} $::env(FLAT_CORNER)]
@@ -74,9 +76,6 @@ set ::SIGNOFF_CORNER      $::env(SIGNOFF_CORNER)
 set ::SIGNOFF_ROLE        $::env(SIGNOFF_ROLE)
 set ::clock_tree_built    1
 read_sdc $::env(FLAT_SDC)
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    puts "FLAT reference [string map {, { }} $key]"
-}
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -84,8 +83,8 @@ if {$::env(FLAT_EXTRA) ne ""} {
     source $::env(FLAT_EXTRA)
 }
 
-# The mean arrival has reduced each net's parasitics with the loads then set,
-# so the parasitics are read again, as sign-off does.
+# Reading the SDC reduces each net's parasitics with the loads then set, so the
+# parasitics are read again, as sign-off does.
 read_parasitics
 
 # ============================================================================
@@ -137,6 +136,34 @@ foreach pins [list $into_tiles $out_of_tiles] {
     report_checks -path_delay max -through $pins -format full_clock_expanded -digits 1 >> $report
     report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1 >> $report
 }
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# A tile's view sets no slew limit at its pins, so only a flat read sees the
+# slew that the top's wires bring to the tile's first cells.
+with_output_to_variable violators { report_check_types -max_slew -violators -digits 1 }
+set slew_count 0
+set slew_worst ""
+foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+        incr slew_count
+        if {$slew_worst eq "" || $slew > [lindex $slew_worst 0]} {
+            set slew_worst [list $slew $limit $pin]
+        }
+    } elseif {[regexp {VIOLATED} $line]} {
+        puts "FLAT unparsed slew line $line"
+    }
+}
+if {$slew_count} {
+    puts "FLAT slew $slew_count [join $slew_worst]"
+} else {
+    puts "FLAT slew 0"
+}
+set slew_report [open $report a]
+puts $slew_report $violators
+close $slew_report
 
 # ============================================================================
 # Clock skew
