@@ -32,11 +32,13 @@ first column.
    r11_top_clock_tree.rst          srs_top     c4ebaa9   sign-off   +47.6     0.0        -1.5      0      6,564
    r12_release.rst                 srs_tile    6d9a14d   sign-off   +109.6    0.0        +4.8      0      4,265
    r12_release.rst                 srs_top     9f664cf   sign-off   +9.3      0.0        +6.6      0      6,291
+   r13_release.rst                 srs_tile    211331c   sign-off   +109.6    0.0        +4.8      0      4,265
+   r13_release.rst                 srs_top     211331c   sign-off   +9.3      0.0        +6.6      0      6,291
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 to r12 it is the sign-off hold slack at FF in func mode.
+for r08 to r13 it is the sign-off hold slack at FF in func mode.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -51,4 +53,6 @@ by the pin that each chain of them serves.
    r11   srs_top   7,573   4,368   2,300       905
    r12   srs_tile  872     224     648         0
    r12   srs_top   3,962   871     2,604       487
+   r13   srs_tile  872     224     648         0
+   r13   srs_top   3,962   871     2,604       487
    ====  ========  ======  ======  ==========  ==========
