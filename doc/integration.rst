@@ -16,12 +16,13 @@ It holds eight instances of the search tile ``srs_tile`` and 16 SRAM banks
 ports and registers are given in the specification (doc/specification.rst)
 and the interface document (doc/interface.rst).
 
-The block is not yet signed off. The figures below come from the latest
-recorded run of each level: r09 for the tile (commit 914cd18,
-runs/r09_top_signoff.rst) and r10 for the top (commit 2afd9bc,
-runs/r10_top_keep_registers.rst). Every figure names its run, and the figures
-will change with the release run, whose views replace the ones described
-here.
+The figures below come from the release run r13 (commit 211331c,
+runs/r13_release.rst). It built both levels from an empty build folder to GDS
+and views, ran the sign-off of each level and then the project's own checks.
+Both sign-off runs gave SIGNOFF PASS, the tile's with 26 checks passed and the
+top's with 28, and so did the release runs (``signoff run --release``), with
+27 and 29. The items still open are listed in section 8. Every figure names
+its run.
 
 2. Outline and pins
 ===================
@@ -32,7 +33,7 @@ here.
 The top is a rectangle with its origin at the lower left corner. Its sizes
 are given below.
 
-.. table:: Outline of srs_top (r10)
+.. table:: Outline of srs_top (r13)
 
    ========================  ==================================================
    Item                      Value
@@ -55,9 +56,9 @@ All 237 signal pins are on the south edge on M5, within the spine's width.
 Each pin is a 0.024 x 0.240 um shape at y = 0, and neighbouring pins are
 0.384 to 0.432 um apart. The groups run from west to east in the order of
 flow/srs_top.cfg.tcl, and each bus runs from bit 0 eastward. The table gives
-each group's span, read from r10's abstract.
+each group's span, read from r13's abstract.
 
-.. table:: Pin groups of srs_top on the south edge, west to east (r10)
+.. table:: Pin groups of srs_top on the south edge, west to east (r13)
 
    ===================  =====  =====  ================  =================
    Group                Bits   Dir    First pin x um    Last pin x um
@@ -67,27 +68,27 @@ each group's span, read from r10's abstract.
    apb_psel             1      in     80.496
    apb_penable          1      in     80.880
    apb_pwrite           1      in     81.312
-   apb_paddr            12     in     81.696            86.136
-   apb_pwdata           32     in     86.496            98.952
-   apb_prdata           32     out    99.312            111.768
+   apb_paddr            12     in     81.696            86.112
+   apb_pwdata           32     in     86.496            98.928
+   apb_prdata           32     out    99.312            111.744
    apb_pready           1      out    112.176
    apb_pslverr          1      out    112.560
    clk                  1      in     112.944
    rst_n                1      in     113.376
-   s_axis_pix_tdata     32     in     113.760           126.216
+   s_axis_pix_tdata     32     in     113.760           126.192
    s_axis_pix_tvalid    1      in     126.576
    s_axis_pix_tready    1      out    127.008
    s_axis_pix_tuser     1      in     127.392
    s_axis_pix_tlast     1      in     127.776
-   m_axis_res_tdata     72     out    128.208           156.696
+   m_axis_res_tdata     72     out    128.208           156.672
    m_axis_res_tvalid    1      out    157.056
    m_axis_res_tready    1      in     157.440
    m_axis_res_tuser     1      out    157.872
    m_axis_res_tlast     1      out    158.256
    scan_en              1      in     158.640
    test_mode            1      in     159.072
-   scan_in              19     in     159.456           166.680
-   scan_out             19     out    167.088           174.312
+   scan_in              19     in     159.456           166.656
+   scan_out             19     out    167.088           174.288
    ===================  =====  =====  ================  =================
 
 The x figures are the left edges of the pin shapes. The pin order is frozen
@@ -119,13 +120,17 @@ below.
                              ``VSS`` where it is odd (22 pads)
    ``VDD`` straps on M9      x 27.508 + 25 k to 29.108 + 25 k um, k = 0 to 8
    ``VSS`` straps on M9      x 24.908 + 25 k to 26.508 + 25 k um, k = 0 to 9
+   ``VDD`` straps on M8      y 20.415 + 25 k to 22.015 + 25 k um, k = 0 to 16
+   ``VSS`` straps on M8      y 17.815 + 25 k to 19.415 + 25 k um, k = 0 to 16
    ========================  ==================================================
 
 Every pad covers one M8 and one M9 strap of each net. Sign-off feeds the grid
 at the points listed in signoff/srs_top.bumps.toml, nine points on each
-pad's M9 strap, 2 um apart (207 on ``VDD`` and 198 on ``VSS``). The file was
-written by scripts/bump_sources.tcl from the grid of r09's top, and r10's
-sign-off run read it. The strap positions above are those of r10's abstract.
+pad's M9 strap, 2 um apart (207 on ``VDD`` and 198 on ``VSS``). In r13
+scripts/bump_sources.tcl wrote the file again from the grid of the final top.
+It was equal to the committed file, and the top's sign-off run read it. The
+M9 straps above are those of r13's abstract and the M8 straps those of its
+final layout.
 
 3.2 Power and drop
 ------------------
@@ -142,14 +147,18 @@ given below.
    ====================================  =============================  ======
    Figure                                Value                          Run
    ====================================  =============================  ======
-   Power of the workload run, whole run  99.20 mW                       r10
-   Worst drop in the top                 1.744% (11.0 mV)               r10
-   Both levels added, 1.25 x full load   ``VDD`` 2.49%, ``VSS`` 2.48%   r10
+   Power of the workload run, whole run  98.45 mW                       r13
+   Power at full load (steady window)    121.38 mW                      r07
+   Worst drop in the top, whole run      ``VDD`` 1.514% (9.54 mV),      r13
+                                         ``VSS`` 1.609% (10.1 mV)
+   Both levels added, 1.25 x whole run   ``VDD`` 2.20%, ``VSS`` 2.32%   r13
    ====================================  =============================  ======
 
-The workload and the bank model behind these figures are described in the
-power note (doc/power.rst). The banks' power rests on the kit's typical-only
-bank Liberty and on estimates.
+The sign-off runs of r13 count the whole run, which lies below full load, so
+the summed drop is scaled from the whole-run drop of each level. The
+workload, the windows and the bank model behind these figures are described
+in the power note (doc/power.rst, sections 2 and 3). The banks' power rests
+on the kit's typical-only bank Liberty and on estimates.
 
 4. Clocks
 =========
@@ -188,25 +197,29 @@ budget when its own clock arrives with the block's port registers, at the
 insertion delay below. The chip's clock tree must deliver each clock to those
 registers at that delay.
 
-.. table:: Mean arrival of the clock at the port registers after the clock port (r10 sign-off)
+.. table:: Mean arrival of the clock at the port registers after the clock port (r13 sign-off)
 
    ======  ================  ==========  ==========  ==========
    Clock   Port registers    SS          TT          FF
    ======  ================  ==========  ==========  ==========
-   clk     160               547.3 ps    411.2 ps    335.0 ps
-   pclk    561               157.5 ps    117.3 ps    96.4 ps
+   clk     217               519.7 ps    397.5 ps    328.7 ps
+   pclk    561               157.9 ps    117.4 ps    96.4 ps
    ======  ================  ==========  ==========  ==========
 
-The port registers' clocks spread around that mean as follows. The
-specification allows 50 ps for ``clk``.
+In shift mode ``clk`` has 216 port registers, with the same mean to 0.1 ps.
 
-.. table:: Largest distance of a port register's clock from the mean (r10 sign-off)
+The port registers' clocks spread around that mean as follows. The
+specification allows 50 ps for ``clk``, and the sign-off run allows 500 ps for
+``pclk``.
+
+.. table:: Largest distance of a port register's clock from the mean (r13 sign-off)
 
    ======  ==========  ==========  ==========  ==============================================
    Clock   SS          TT          FF          Register
    ======  ==========  ==========  ==========  ==============================================
-   clk     52.9 ps     51.2 ps     49.5 ps     ``gen_bank[0].u_bank.pending[2]``
-   pclk    6.5 ps      5.5 ps      4.9 ps      ``snapshot_offsets[42]``
+   clk     12.7 ps     11.3 ps     11.1 ps     ``u_collector.slot_data[78]`` at SS,
+                                               ``u_config_sync.bist_state[0]`` at TT and FF
+   pclk    10.7 ps     9.1 ps      8.4 ps      ``snapshot_offsets[75]``
    ======  ==========  ==========  ==========  ==============================================
 
 The budgets outside the block are given below. An input budget is the time
@@ -240,25 +253,25 @@ The Liberty views carry the insertion delay as clock tree path arcs on each
 clock pin. They are written from propagated clocks with an ideal edge at the
 clock port and no derate (flow/srs_top.liberty.tcl), while the figures of
 section 4.2 are measured at the port registers with the port's driver and
-the derate. The figures of r10's views are given below.
+the derate. The figures of r13's views are given below.
 
-.. table:: Clock tree path arcs of r10's Liberty views, rise and fall
+.. table:: Clock tree path arcs of r13's Liberty views, rise and fall
 
    ======  ======  ========================  ========================
    Clock   Corner  min_clock_tree_path       max_clock_tree_path
    ======  ======  ========================  ========================
-   clk     SS      423.1 ps, 463.3 ps        379.8 ps, 394.1 ps
-   clk     TT      317.0 ps, 334.8 ps        296.2 ps, 312.5 ps
-   clk     FF      255.2 ps, 261.6 ps        249.4 ps, 265.8 ps
-   pclk    SS      121.1 ps, 125.6 ps        139.5 ps, 146.1 ps
-   pclk    TT      93.3 ps, 96.0 ps          109.4 ps, 114.2 ps
-   pclk    FF      77.5 ps, 79.8 ps          92.3 ps, 96.6 ps
+   clk     SS      365.7 ps, 390.3 ps        539.9 ps, 578.0 ps
+   clk     TT      284.7 ps, 298.8 ps        232.6 ps, 245.6 ps
+   clk     FF      238.9 ps, 248.9 ps        198.5 ps, 211.1 ps
+   pclk    SS      118.4 ps, 122.9 ps        147.8 ps, 154.2 ps
+   pclk    TT      90.8 ps, 93.5 ps          117.1 ps, 122.3 ps
+   pclk    FF      75.3 ps, 77.4 ps          100.1 ps, 104.9 ps
    ======  ======  ========================  ========================
 
-For ``clk`` at SS and TT the minimum arc exceeds the maximum one. Neither
-this nor the distance to the figures of section 4.2 is explained yet
-(section 8), so the chip's clock tree should be balanced to the figures of
-section 4.2.
+For ``clk`` at TT and FF the minimum arc exceeds the maximum one, while at SS
+the maximum arc lies 174 to 188 ps above the minimum. Neither this nor the
+distance to the figures of section 4.2 is explained yet (section 8), so the
+chip's clock tree should be balanced to the figures of section 4.2.
 
 5. Resets
 =========
@@ -303,25 +316,26 @@ case is listed in the interface document (section 5).
 
 Every register except the reset synchronizers' is a scan flop, on one of 19
 chains. No chain crosses a clock domain or a tile boundary. The chains and
-their lengths, as the project's scan check traced them in r10's netlists,
-are given below.
+their lengths, as the project's scan check (``make check-scan``) traced and
+shifted them in r13's final netlists, are given below.
 
-.. table:: Scan chains of srs_top (r10)
+.. table:: Scan chains of srs_top (r13)
 
    =======================  ==============================  ======  ===========
    Ports                    Chain                           Clock   Flops
    =======================  ==============================  ======  ===========
    scan_in[2t + c],         tile t chain c, t = 0 to 7,     clk     2,802 each
    scan_out[2t + c]         c = 0, 1
-   scan_in[16], scan_out    top                             clk     4,072
+   scan_in[16], scan_out    top                             clk     4,111
    [16]
-   scan_in[17], scan_out    top                             clk     4,073
+   scan_in[17], scan_out    top                             clk     4,112
    [17]
    scan_in[18], scan_out    top                             pclk    587
    [18]
    =======================  ==============================  ======  ===========
 
-The chains hold 53,564 flops. The test pins are used as follows.
+All 19 chains shifted in r13, and they hold 53,642 flops. The test pins are
+used as follows.
 
 .. table:: Test pins
 
@@ -337,7 +351,7 @@ The chains hold 53,564 flops. The test pins are used as follows.
    ==========  ==========  ==========  ==============================================
 
 Shift is signed off at 100 MHz on both clocks (10 ns), with 5 ns outside
-every port. The longest chain (4,073 flops) loads in 40.7 us. Capture with
+every port. The longest chain (4,112 flops) loads in 41.1 us. Capture with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 No test patterns are delivered with the views.
 
@@ -446,34 +460,29 @@ the table below requires.
                                               at its LEF size and placed eight times
    ============================  ===========  ==================================================
 
-All 14 read-backs passed when they were first run, on the views of r09's
-tile and r10's top. Their reports are in build/LEVEL/read_back/.
+All 14 read-backs passed in r13, seven on the views of each level. Their
+reports are in build/LEVEL/read_back/.
 
 8. Open items
 =============
 
-The items below are open in the views described here. The first four are the
-rows of signoff/pending.
+Both levels gave SIGNOFF PASS in r13, and the only row left in
+signoff/pending is the flat timing check's. The items below are open in the
+views described here.
 
-.. table:: Open items (r10)
+.. table:: Open items (r13)
 
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   hold                -21.8 ps at FF on 433 of 19,202 endpoints and -5.9 ps at TT,
-                       in func and shift; the ECO stage (``make top-eco``) repairs
-                       hold on the routed database, but its detailed route has not
-                       yet finished
-   ``test_mode`` slew  up to 610 ps against 320 ps at SS on 18 pins, because the port
-                       drives its net with no buffer; the ECO stage buffers it
-   clock pins          slew 154.0 ps against 60 ps at TT on 45 of 8,736 pins, and the
-                       port register skew of section 4.2 (52.9 ps against 50 ps)
-   flat timing         across both levels, setup -15.3 ps at SS from
-                       ``m_axis_res_tready``, hold -24.5 ps at FF into ``u_tile2``,
-                       and 146.3 ps of ``clk`` skew between bank and tile registers
-                       against 100 ps
-   Liberty clock arcs  for ``clk`` at SS and TT the minimum clock tree path exceeds
-                       the maximum one (section 4.3)
+   flat timing         setup -68.2 ps at SS in func mode from ``scan_in[7]`` into
+                       ``u_tile3``, and 289 pins inside the tiles over the 320 ps
+                       slew limit (worst 573.7 ps), because the top's wires reach
+                       the tiles' pins with slow edges; hold +3.8 ps at FF and
+                       ``clk`` skew 66.5 ps pass (runs/r13_release.rst)
+   Liberty clock arcs  for ``clk`` at TT and FF the minimum clock tree path exceeds
+                       the maximum one, and at SS the two lie 174 to 188 ps apart
+                       (section 4.3)
    bank layout         the banks are empty cells in the GDS (section 7.1)
    test patterns       none yet
    ==================  ==============================================================

@@ -22,18 +22,10 @@ delays, so glitches are not counted. At the top, each tile counts with the
 power of the tile's own run. The tile's grid is fed at its M6 supply pins,
 and the top's at the bump feed points on M9.
 
-The top's figures below come from the routed top of run r07 (commit
-3afe0aa, runs/r07_top_route.rst), before its first whole sign-off run. The
-first whole sign-off run (r08, runs/r08_signoff_first.rst) read 98.108 mW for
-the top over the whole run and 1.935% of drop on VSS, and the run of r09
-(runs/r09_top_signoff.rst) 98.244 mW, 1.797% on VDD and 1.922% on VSS, with
-2.56% and 2.71% for both levels added at 1.25 times full load. The run of
-r10 (runs/r10_top_keep_registers.rst), with 557 more registers kept apart,
-read 99.20 mW and 1.744% of drop, and 2.49% for both levels added. In the r07
-database 92
-clock-line buffers carry the name of the net that they drive, which Verilator
-and the timer's SPEF reader do not accept, so for these runs they were
-renamed in a copy of the database. No connection was changed.
+The figures below come from the release run r13 (commit 211331c,
+runs/r13_release.rst), from the sign-off run of each level and from the
+project's own power-ratio and summed-drop checks on the same files. A figure
+that r13 does not give names the run that it comes from.
 
 2. Workload
 ===========
@@ -42,41 +34,52 @@ Activity is taken from the run ``+test=workload`` of tb/srs_tb.sv. It loads
 one swath of 1,024 x 48 random pixels (six block rows) at the power-up
 defaults, with E = 3 and the default offset table, and checks every residual
 against the model. The tile's activity is that of tile 0 (``dut.u_tile0``) in
-the same run.
+the same run. The idle run (``+test=idle``) runs the clocks with both resets
+released and no pixel input, and the 512-pixel run (``+test=half``) loads one
+512-pixel swath, for which tiles 4 to 7 stay closed. The windows of r13 are
+given below.
 
-.. table:: Workload windows
+.. table:: Workload windows (r13)
 
-   ==============  =====================  ===========  ==================================
-   Window          Time                   clk cycles   Content
-   ==============  =====================  ===========  ==================================
-   whole run       0 to 24,363.6 ns       24,363       fill of the first block rows,
-                                                       search, drain
-   steady          7,736 to 20,722 ns     12,986       search at 2.52 pixels per cycle
-   ==============  =====================  ===========  ==================================
+   ==============  ==============  =====================  ===========  ==================================
+   Window          Run             Time                   clk cycles   Content
+   ==============  ==============  =====================  ===========  ==================================
+   whole run       workload        0 to 24,363.6 ns       24,363       fill of the first block rows,
+                                                                       search, drain
+   steady          workload        7,736 to 20,722 ns     12,986       search at 2.52 pixels per cycle
+   idle            idle            213.6 to 6,403.6 ns    6,190        clocks and resets only
+   512-pixel       half            6,430 to 9,630 ns      3,200        one 512-pixel swath, tiles 4 to 7
+                                                                       idle
+   ==============  ==============  =====================  ===========  ==================================
 
-The steady window is the throughput window that the run prints as
+The steady window is the throughput window that the workload run prints as
 ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns``. It is full load in
 the sense of the requirement, with every tile searching a random image, and
 every tile's clock runs in every cycle of it. The whole run averages in the
-fill and the drain, in which the tiles are mostly gated off, and reads about
-20% below full load at both levels. The sign-off configurations count the
-whole run at present, because their ``[power]`` tables set no window.
+fill and the drain, in which the tiles are mostly gated off, and read about
+20% below full load at both levels in r05 and r07 (section 4). The sign-off
+runs count the whole run, because their ``[power]`` tables set no window.
 
-.. table:: Runs that give the figures
+The power-ratio check (``make check-power-ratio``) simulates the final
+netlists of both levels for each window and reads their power at SS on the
+extracted parasitics. It counts standard cells only, those of the top and of
+each of the eight tiles, and leaves the banks out. Its simulations annotate
+32% of the tile's pins and 47% of the top's, and the timer propagates
+activity to the rest, so its figures serve for the ratios between workloads
+and are not comparable with those of sign-off. The runs that give the
+figures are listed below.
 
-   ===================  ========  ==========================================  ============
-   Run                  Level     Command                                     Window
-   ===================  ========  ==========================================  ============
-   tile sign-off (r05)  srs_tile  ``signoff run signoff/srs_tile.toml``       whole run
-   tile, steady         srs_tile  the same, ``--only power,ir``, with         steady
-                                  ``from_ns`` and ``to_ns`` on the FIGURE
-                                  lines
-   top, whole run       srs_top   the top's configuration on the first        whole run
-                                  routed top, ``--only power,ir``, with the
-                                  bank addition of section 3.1
-   top, steady          srs_top   the same, with the steady window and each   steady
-                                  tile at the steady tile figure
-   ===================  ========  ==========================================  ============
+.. table:: Runs that give the figures (r13)
+
+   ======================  ========  ==========================================  ======================
+   Run                     Level     Command                                     Window
+   ======================  ========  ==========================================  ======================
+   tile sign-off           srs_tile  ``signoff run signoff/srs_tile.toml``       whole run
+   top sign-off            srs_top   ``signoff run signoff/srs_top.toml``        whole run
+   power-ratio check       both      ``make check-power-ratio``                  steady, idle,
+                                                                                 512-pixel
+   summed drop check       both      ``make check-ir-sum``                       whole run
+   ======================  ========  ==========================================  ======================
 
 3. Bank model
 =============
@@ -94,8 +97,8 @@ enabled in a fraction f of the cycles the estimate is
 
     P_estimate = 3 mW x f + 0.2 mW x (1 - f)
 
-The difference between the estimate and the Liberty power is added to every
-bank by the top's sign-off configuration:
+A fixed addition is charged to every bank on top of its Liberty power by the
+top's sign-off configuration, to bring the banks near the estimate:
 
 .. code-block:: toml
 
@@ -113,73 +116,98 @@ the workload's activity. They include the cycles of the power-up reset, in
 which the gates are forced on. With the default offsets at E = 3, group g
 reads words 8g-2 to 8g+10, so banks 11 to 13 are not read in even groups and
 banks 3 to 5 not in odd groups. These six banks are enabled least. The
-per-bank figures of the first routed top over the whole run are given below.
+per-bank figures over the whole run, read from the activity and the instance
+power of r13's sign-off run of the top, are given below.
 
-.. table:: Banks over the whole run (top, whole run)
+.. table:: Banks over the whole run (r13, top sign-off)
 
    ====  ==============  ========  ===========  ===========  ==========
    Bank  Enabled cycles  Fraction  Liberty mW   Estimate mW  Added mW
    ====  ==============  ========  ===========  ===========  ==========
-   0     12,681          52.05%    1.570        1.657        0.088
-   1     12,633          51.85%    1.550        1.652        0.102
-   2     10,617          43.58%    1.312        1.420        0.108
+   0     12,681          52.05%    1.628        1.657        0.029
+   1     12,633          51.85%    1.596        1.652        0.056
+   2     10,617          43.58%    1.326        1.420        0.094
    3     9,273           38.06%    1.156        1.266        0.110
    4     9,273           38.06%    1.156        1.266        0.110
-   5     9,273           38.06%    1.156        1.266        0.110
-   6     11,577          47.52%    1.418        1.531        0.112
-   7     13,113          53.82%    1.624        1.707        0.083
-   8     13,497          55.40%    1.667        1.751        0.084
-   9     13,113          53.82%    1.611        1.707        0.096
-   10    10,809          44.37%    1.331        1.442        0.112
-   11    9,273           38.06%    1.156        1.266        0.110
-   12    9,273           38.06%    1.158        1.266        0.108
-   13    9,273           38.06%    1.160        1.266        0.105
-   14    11,289          46.34%    1.408        1.497        0.090
-   15    12,537          51.46%    1.583        1.641        0.058
+   5     9,273           38.06%    1.159        1.266        0.107
+   6     11,577          47.52%    1.441        1.531        0.089
+   7     13,113          53.82%    1.649        1.707        0.058
+   8     13,497          55.40%    1.664        1.751        0.087
+   9     13,113          53.82%    1.647        1.707        0.060
+   10    10,809          44.37%    1.346        1.442        0.096
+   11    9,273           38.06%    1.170        1.266        0.095
+   12    9,273           38.06%    1.157        1.266        0.109
+   13    9,273           38.06%    1.158        1.266        0.108
+   14    11,289          46.34%    1.403        1.497        0.094
+   15    12,537          51.46%    1.586        1.641        0.055
    ====  ==============  ========  ===========  ===========  ==========
 
-The means over the 16 banks are given below for both windows.
+The means over the 16 banks are given below for both windows. The steady
+counts are read from the power-ratio check's activity of the steady window,
+for which sign-off gives no Liberty power.
 
-.. table:: Bank means (top)
+.. table:: Bank means (r13)
 
    ==========  ==============  ========  ===========  ===========  ==========
    Window      Enabled cycles  Fraction  Liberty mW   Estimate mW  Added mW
    ==========  ==============  ========  ===========  ===========  ==========
-   whole run   11,094          45.5%     1.376        1.475        0.099
-   steady      7,288           56.1%     1.671        1.771        0.101
+   whole run   11,094          45.5%     1.390        1.475        0.085
+   steady      7,288           56.1%     --           1.771        --
    ==========  ==============  ========  ===========  ===========  ==========
 
-The steady fraction is near the 57% that the specification gives for full
-load at E = 4 (section 3.2), and the same count at E = 3 gives 57.1%. ``macro_mw`` is one value for every instance, so the
-mean of the 16 differences is taken, rounded to 0.10 mW. The banks' total
-then equals the estimate summed over all banks (23.60 mW over the whole run,
-against 22.01 mW of Liberty and 1.60 mW added). The differences lie between
-0.04 and 0.12 mW in both windows, so no bank is charged more than 0.02 mW
-below its own estimate, which does not move the IR figures. The mean hardly
-depends on the window, because the difference grows only by 0.11 mW per unit
-of f.
+``macro_mw`` is one value for every instance. The 0.10 mW of the
+configuration lies above the mean difference of r13 (0.085 mW), so the banks
+total 23.84 mW over the whole run (22.24 mW of Liberty and 1.60 mW added),
+0.24 mW above the estimate summed over all banks (23.60 mW). The differences
+lie between 0.029 and 0.110 mW, so no bank is charged more than 0.010 mW
+below its own estimate.
 
 4. Power and density
 ====================
 
 The power of each level is given below, with the bank addition included at
 the top. Density is the total over the die (7,481.5 um2 for the tile and
-254.016 x 439.830 um for the top).
+254.016 x 439.830 um for the top). The whole-run rows come from r13's
+sign-off runs. No run of r13 gives the power of the steady window on the
+same footing, so the steady rows keep the figures of the runs named, which
+were taken from the same sign-off checks with the steady window set.
 
 .. table:: Power at SS
 
-   ========  ==========  =========  ========  ========  =========  ===========
-   Level     Window      Cells mW   Banks mW  Tiles mW  Total mW   mW per mm2
-   ========  ==========  =========  ========  ========  =========  ===========
-   srs_tile  whole run   7.471      --        --        7.471      999
-   srs_tile  steady      9.480      --        --        9.480      1,267
-   srs_top   whole run   13.84      23.61     59.77     97.22      870
-   srs_top   steady      17.21      28.33     75.84     121.38     1,086
-   ========  ==========  =========  ========  ========  =========  ===========
+   ========  ==========  =========  ========  ========  =========  ===========  ======
+   Level     Window      Cells mW   Banks mW  Tiles mW  Total mW   mW per mm2   Run
+   ========  ==========  =========  ========  ========  =========  ===========  ======
+   srs_tile  whole run   7.371      --        --        7.371      985          r13
+   srs_tile  steady      9.480      --        --        9.480      1,267        r05
+   srs_top   whole run   15.64      23.84     58.97     98.45      881          r13
+   srs_top   steady      17.21      28.33     75.84     121.38     1,086        r07
+   ========  ==========  =========  ========  ========  =========  ===========  ======
 
-The top's cell power at full load is 5.19 mW of clock tree, 5.77 mW of
-registers and 6.25 mW of logic. Without the bank addition the top reads
-95.62 mW over the whole run.
+The top's cell power over the whole run is 6.25 mW of clock tree, 5.20 mW of
+registers and 4.18 mW of logic (r13). Without the bank addition the top
+reads 96.85 mW. At r13's steady enable count the banks' estimate totals
+28.34 mW, against the 28.33 mW of r07. All bank figures are estimates
+(section 3.1).
+
+The standard-cell power of each workload, from r13's power-ratio check, is
+compared with full load below. The requirement allows 15% of full load when
+idle and 60% for a 512-pixel swath.
+
+.. table:: Standard-cell power by workload at SS (r13, power-ratio check)
+
+   ==========  ========  ==========  ========  ============  =====
+   Workload    Top mW    Tiles mW    Total mW  Of full load  Limit
+   ==========  ========  ==========  ========  ============  =====
+   full load   18.19     110.34      128.53    100%          --
+   idle        4.31      7.57        11.88     9.2%          15%
+   512-pixel   15.20     59.73       74.93     58.3%         60%
+   ==========  ========  ==========  ========  ============  =====
+
+Full load is the workload run's steady window. In the 512-pixel run tiles 0
+to 3 read 13.95 to 14.01 mW each and tiles 4 to 7 read 0.946 mW, the same
+as every tile when idle. The check passes. Its figures are higher than those
+of sign-off (13.8 mW a tile at full load against 7.371 mW over the whole
+run), so they are used for the ratios alone.
 
 5. IR drop
 ==========
@@ -189,26 +217,30 @@ registers and 6.25 mW of logic. Without the bank addition the top reads
 
 The worst static drop of each rail is given below, in percent of the 0.63 V
 supply, with the share of each level from the floorplan document
-(section 2.4).
+(section 2.4). The sign-off runs of r13 give the drop over the whole run.
+No run of r13 gives the drop in the steady window, so those rows keep the
+figures of the runs named.
 
 .. table:: Static IR drop at SS
 
-   ========  ==========  ===============  ===============  =====
-   Level     Window      VDD              VSS              Share
-   ========  ==========  ===============  ===============  =====
-   srs_tile  whole run   0.249%, 1.6 mV   0.247%, 1.6 mV   0.5%
-   srs_tile  steady      0.311%, 2.0 mV   0.307%, 1.9 mV   0.5%
-   srs_top   whole run   1.856%, 11.7 mV  1.873%, 11.8 mV  1.9%
-   srs_top   steady      2.016%, 12.7 mV  2.018%, 12.7 mV  1.9%
-   ========  ==========  ===============  ===============  =====
+   ========  ==========  ===============  ===============  =====  ======
+   Level     Window      VDD              VSS              Share  Run
+   ========  ==========  ===============  ===============  =====  ======
+   srs_tile  whole run   0.247%, 1.56 mV  0.248%, 1.56 mV  0.5%   r13
+   srs_tile  steady      0.311%, 2.0 mV   0.307%, 1.9 mV   0.5%   r05
+   srs_top   whole run   1.514%, 9.54 mV  1.609%, 10.1 mV  1.9%   r13
+   srs_top   steady      2.016%, 12.7 mV  2.018%, 12.7 mV  1.9%   r07
+   ========  ==========  ===============  ===============  =====  ======
 
-At full load the top misses its share by 0.12%. Its worst point on both rails
-lies where the root and the first buffers of the 24 bank and tile clock lines
-are placed together beside the ``clk`` port (x 111.5 to 114.4 um, y 1.35 um),
-at the south edge below the first row of bumps. The tiles' supply pins read
-at most 1.52% over the whole run and 1.91% at full load, and the banks at
-most 1.27% and 1.54%. Without the bank addition the top reads 1.829% and
-1.847% over the whole run.
+In the tile both worst points lie at clock buffers, ``clkbuf_3_0_0__24586_``
+on ``VDD`` (x 47.9 um, y 43.5 um) and ``clkbuf_0_clk_regs`` on ``VSS`` (x
+52.9 um, y 27.5 um). In the top the worst ``VDD`` point is a supply pin of
+``u_tile4`` (x 218.7 um, y 54.4 um), and the worst ``VSS`` point a buffer in
+the channel between the west tiles and the banks (x 73.0 um, y 183.1 um).
+Over the whole run the tiles' supply pins read at most 1.514% on ``VDD`` and
+1.407% on ``VSS``, the banks at most 1.300% and 1.217%, and the top's own
+cells at most 1.452% and 1.609%. The sign-off runs write the drop as tables
+of node voltages and give no map picture.
 
 5.2 Both levels
 ---------------
@@ -217,16 +249,20 @@ The drops of the two levels add. The project's check scripts/check_ir_sum.py
 reads both sign-off reports, adds the worst drop of each level for each rail
 and scales the sum by 1.25, because a static drop grows in proportion to the
 current. The sum must stay within 3% of the supply on each rail. Adding the
-two worst points is conservative, because the top's worst point lies outside
-every tile.
+two worst points gives an upper bound, because the tile's worst point need
+not lie behind the top's. Note that the reports give the drop over the whole
+run, which read about 20% below full load in r05 and r07 (section 4), so the
+check's whole-run figure stands near the drop at full load rather than at
+1.25 times it. The steady row adds the steady drops of section 5.1.
 
 .. table:: Summed drop at 1.25 times the power
 
-   ==========  ==========  ==========  =====
-   Window      VDD         VSS         Limit
-   ==========  ==========  ==========  =====
-   whole run   2.63%       2.65%       3%
-   steady      2.91%       2.91%       3%
-   ==========  ==========  ==========  =====
+   ==========  ==========  ==========  =====  =============
+   Window      VDD         VSS         Limit  Run
+   ==========  ==========  ==========  =====  =============
+   whole run   2.20%       2.32%       3%     r13
+   steady      2.91%       2.91%       3%     r05 and r07
+   ==========  ==========  ==========  =====  =============
 
-The summed check passes in both windows, with 0.09% left at full load.
+The summed check passed in r13 on the whole run, with 0.68% left on ``VSS``.
+The steady figures of r05 and r07 left 0.09%.

@@ -7,40 +7,43 @@ minus reference, is streamed out to a defect detector. The block is eight
 instances of one hardened search tile (`srs_tile`) around a spine (`srs_top`)
 of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
-<img src="doc/images/srs_top_place_small.png" width="150" alt="srs_top placed, eight tile abstracts around the spine">
+<img src="runs/images/r13_top_final.png" width="150" alt="srs_top routed, r13: eight tiles in two columns around the spine and its banks">
 
-The design is **not signed off**. The tile (`srs_tile`) is routed, streamed to
-GDS with its hand-off views, and its whole sign-off run gives SIGNOFF PASS
-(r11). The top (`srs_top`) is routed on a new clock tree, repaired by its ECO
-stage and streamed to GDS. Its latest whole sign-off run (r11, after the ECO
-at ac82dd5) fails only on hold at FF, by 1.4 ps at two endpoints of one input
-port, and on the slew of three pins, by up to 15.4 ps; every other check
-passes, among them setup, the clock checks, the RTL comparison, crossings,
-DRC and LVS. These misses stand in signoff/pending.
-The RTL was frozen at commit 5914bf5 and has one change since, 76c734e, whose
-reason doc/specification.rst gives in section 8.
+This is release 1.0, built by the release run r13 at commit 211331c
+(runs/r13_release.rst). Both levels give SIGNOFF PASS in their sign-off runs
+and in `signoff run --release`. The design is **not signed off**, because
+one of the project's own checks, flat timing across both levels, fails: the
+top's wires reach the tiles' inputs with slow edges (up to 573.7 ps at a
+tile's first cell against the kit's 320 ps), which the tile's view, with no
+slew limit at its pins, hides from the top's repair and sign-off. The miss
+stands in signoff/pending. The RTL was frozen at commit 5914bf5 and has one
+change since, 76c734e, whose reason doc/specification.rst gives in section 8.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that measured it. Records of the runs are in runs/.
+The table gives each target of the specification against the release run's
+figure (r13, commit 211331c) where that run measured it, and otherwise names
+the run that did. Records of the runs are in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, every check at SS and FF in func and shift | r11 (c4ebaa9) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; hold and slew open in signoff/pending | r11 after the ECO (ac82dd5) |
-| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +90.3 ps setup slack in sign-off | r11 (c4ebaa9) |
-| Clock `clk`, top | as above | +48.3 ps setup slack at SS in sign-off; hold +17.2 ps at SS, -1.4 ps at FF (2 endpoints) | r11 after the ECO (ac82dd5) |
-| Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met after placement, ideal clock | r04 (a0d638b) |
-| Hold, tile | 8 ps uncertainty at SS and FF | +17.0 ps at SS, +4.3 ps at FF in sign-off | r11 (c4ebaa9) |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off (setup); flat, `scan_in[7]` in func mode misses setup by 30.8 ps | r11 after the ECO (ac82dd5) |
-| Clock skew | at most 100 ps through the hierarchy | 70.1 ps over both levels' `clk` registers (flat) | r11 after the ECO (ac82dd5) |
-| SLVT share | at most 35% at each level | tile 5.9%, top 4.8% (final) | r11 (c4ebaa9) |
-| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.24%, VSS 2.53% (both levels added); top 1.779% within its 1.9% share | r11 after the ECO (ac82dd5) |
-| Idle power | at most 15% of full load | 9.3% (final netlists, extracted) | r11 after the ECO (ac82dd5) |
-| 512-pixel power | at most 60% of full load | 58.3% (final netlists, extracted) | r11 after the ECO (ac82dd5) |
-| Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.019 | bench workload (8c935ec) |
-| Size | about 201,000 cells | 250,556 synthesized cells at E = 3 (8 x 27,155 + 33,316), with equal registers kept apart at the top | r11 (c4ebaa9) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks; release run 27 checks | r13 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run 29 checks | r13 |
+| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +109.6 ps setup slack in sign-off | r13 |
+| Clock `clk`, top | as above | +9.3 ps setup slack in sign-off, worst of every mode and clock | r13 |
+| Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met in the top's sign-off (inside the worst slack above) | r13 |
+| Hold | 8 ps uncertainty at SS and FF | tile +4.8 ps, top +6.6 ps in sign-off | r13 |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `scan_in[7]` into `u_tile3` in func mode misses setup by 68.2 ps | r13 |
+| Clock skew | at most 100 ps through the hierarchy | 66.5 ps over both levels' `clk` registers (flat) | r13 |
+| Skew at port registers | at most 50 ps | 12.7 ps for `clk` at SS in sign-off | r13 |
+| Slew | 320 ps, the kit's limit | both levels pass sign-off; flat, 289 pins inside the tiles over it (worst 573.7 ps) | r13 |
+| SLVT share | at most 35% at each level | tile 6.6%, top 5.3% (final) | r13 |
+| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.20%, VSS 2.32% (both levels added, from the whole run's power) | r13 |
+| Idle power | at most 15% of full load | 9.2% (final netlists, extracted) | r13 |
+| 512-pixel power | at most 60% of full load | 58.3% (final netlists, extracted) | r13 |
+| Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.0185 | r13 |
+| Size | about 201,000 cells | 250,556 synthesized cells at E = 3 (8 x 27,155 + 33,316), with equal registers kept apart at the top | r13 |
+| Outline | tile at most 7,500 um2, top at most 112,000 um2 | tile 7,481.5 um2, top 111,720 um2 | r13 |
 | Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% placed | r03 (a0d638b) |
 | Tile channels | at most 12 um | 10 um | r04 (a0d638b) |
 
@@ -49,37 +52,31 @@ figure, with the run that measured it. Records of the runs are in runs/.
 Closed: the specification (doc/specification.rst), the interface
 (doc/interface.rst), the floorplan (doc/floorplan.rst), the review findings
 and their cover (doc/design_review.rst), the reference model, the full RTL at
-E = 3, the self-checking bench (nine runs, all passing), mutants over the bar,
-coverage over 90%, the tile from RTL to GDS and views with SIGNOFF PASS, and
-the top's clock tree: r11's H-tree brought the clock pin slew from 154.0 ps to
-40.3 ps, the port skew from 52.9 ps to 14.3 ps, flat `clk` skew from 146.3 ps
-to 70.7 ps at SS, and flat hold into the tiles from -24.5 ps to +57.0 ps at
-FF. The ECO stage (flow/eco.tcl) is on the way to the top's final stage and
-routed r11's repair with no violation. Every view is read back by the tool
-that consumes it.
+E = 3, the self-checking bench (nine runs, all passing on RTL and, in
+sign-off's gatesim, on the synthesized and final netlists of both levels,
+the BIST run among them), mutants over the bar, coverage over 90%, both
+levels from RTL to GDS and hand-off views with SIGNOFF PASS, and the
+integration and power notes (doc/integration.rst, doc/power.rst). Every view
+is read back by the tool that consumes it. Scan shift through every chain of
+both levels, the four-state reset check, the SLVT share, the summed IR drop,
+the power ratios and the clock gate check pass (`make checks`), and
+`make checks-fault` shows each of the project's checks failing on a bad input.
 
-Open (signoff/pending): the top's hold at FF (-1.4 ps at two endpoints of the
-input `s_axis_pix_tuser`), the slew of three pins (up to 335.4 ps against
-320 ps, inverters that drive a tile's slice pins from registers placed at
-another tile's level), and flat setup on `scan_in[7]` in func mode (-30.8 ps).
-The flow changes after r11 (the clock wire estimate and spacing, and scan
-chains stitched again along the clock leaves at both levels, which took the
-tile's hold buffers from 4,102 to 908) are in the flow but not yet in a
-signed-off build of the top. Scan shift, the four-state reset check, the SLVT
-share, the summed IR drop and the power ratios are the project's own scripts
-(`make checks`); `make checks-fault` shows each of them failing on a bad
-input. The bench's two mutant survivors are in doc/design_review.rst: one is
-equivalent at the top's ports, and the clock gate check catches the other.
+Open (signoff/pending): flat timing. Read flat, `scan_in[7]` misses setup in
+func mode by 68.2 ps, and 289 pins inside the tiles carry more than the
+kit's 320 ps of slew. The top's repair needs a slew limit at the tiles' pins
+(runs/r13_release.rst gives the cause and the fix). Two readings of the flat
+check differ by 16 to 26 ps in the tiles' clock arrivals, for a cause not
+yet found. The summed IR drop is judged on the whole workload run, which
+averages in the fill and the drain and reads about 20% below full load, so
+the 1.25 factor is not fully applied (doc/power.rst).
 
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS
 and views, runs `signoff` on both, checks the bump file against the grid and
-runs the own checks (mk/signoff.mk). It runs outside CI. Its first run is
-r08. A second run, at 2a570fe, built the tile and passed its sign-off; its
-top spent over three hours in the hold repair at global route, with an
-allowance of 30 ps, and was stopped unfinished. In r09 the top took 5,552 s
-from synthesis to views, with an allowance of 10 ps. r11 was built stage by
-stage, with its final stage run again after two flow fixes, so it is not a
-clean `make signoff` run.
+runs the own checks (mk/signoff.mk). It runs outside CI. r13 ran its steps
+from an empty build folder, with the top's build beside the tile's sign-off
+run, and took 2 h 56 min to the end of the checks at 8 threads. Its figures
+equal those of r12, the build before it.
 
 ## Test command
 
