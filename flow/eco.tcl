@@ -171,11 +171,9 @@ proc upsize_slew_drivers {limit_ps margin_pct} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
-            # The slew limit binds the cells' pins. A tile's Liberty sets no
-            # limit at its pins, and sign-off judges none there.
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
+            # A tile's view sets no slew limit at its pins, but the tile's
+            # first cells see the edge, so its pins are held to the limit too.
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
         if {$driver eq ""} {
             continue
