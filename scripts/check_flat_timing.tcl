@@ -83,9 +83,9 @@ if {$::env(FLAT_EXTRA) ne ""} {
     source $::env(FLAT_EXTRA)
 }
 
-# Reading the SDC reduces each net's parasitics with the loads then set, so the
-# parasitics are read again, as sign-off does.
-read_parasitics
+# The parasitics are read once. A second read of a tile's SPEF with -path,
+# with no delays computed in between, left its nets with more capacitance
+# (u_tile2/copy_window 17.8 fF against 10.7 fF).
 
 # ============================================================================
 # Slack
