@@ -475,11 +475,11 @@ views described here.
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   flat timing         setup -68.2 ps at SS in func mode from ``scan_in[7]`` into
-                       ``u_tile3``, and 289 pins inside the tiles over the 320 ps
+   flat timing         setup -74.3 ps at SS in func mode from ``scan_in[7]`` into
+                       ``u_tile3``, and 33 pins inside the tiles over the 320 ps
                        slew limit (worst 573.7 ps), because the top's wires reach
-                       the tiles' pins with slow edges; hold +3.8 ps at FF and
-                       ``clk`` skew 66.5 ps pass (runs/r13_release.rst)
+                       the tiles' pins with slow edges; hold +6.6 ps at FF and
+                       ``clk`` skew 55.3 ps pass (runs/r13_release.rst)
    Liberty clock arcs  for ``clk`` at TT and FF the minimum clock tree path exceeds
                        the maximum one, and at SS the two lie 174 to 188 ps apart
                        (section 4.3)

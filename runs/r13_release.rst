@@ -120,56 +120,61 @@ sign-off times the same path to the tile's pin at +9.3 ps:
 
    top, tile view:  place5136/Y  1.1060   u_tile3/scan_in[1] (srs_tile) slew 0.3105  1.2080 ns
                     library setup time -0.0238   slack 0.0093 (MET)
-   flat:            place5136/Y  1106.2   u_tile3/hold2149/Y  1292.1  (186.0 ps)
-                    8 further hold buffers to res_row[2]/SI  1522.3 ps   slack -68.2 (VIOLATED)
+   flat:            place5136/Y  1106.2   u_tile3/hold2149/Y  1291.8  (185.6 ps)
+                    8 further hold buffers to res_row[2]/SI  1517.1 ps   slack -74.3 (VIOLATED)
 
 The top's wire brings 310.5 ps of slew to the tile's pin. At that slew the
 tile's view gives 23.8 ps of setup time, while read flat the tile's first hold
-buffer takes 186.0 ps with the wire, against about 30 ps for the buffers
+buffer takes 185.6 ps with the wire, against about 30 ps for the buffers
 behind it, and the 5% derate acts on the tile's own data and clock paths as
-well. Together the flat path reads 77.5 ps worse than the top's. The tile's view sets no slew limit at its pins, so neither the
-top's repair nor its sign-off holds these wires to the kit's 320 ps. Read
+well. Together the flat path reads 83.6 ps worse than the top's. The tile's
+view sets no slew limit at its pins, so neither the top's repair nor its
+sign-off holds these wires to the kit's 320 ps. Read
 with the tile's view at SS on the flow's final files, 91 tile input pins see
 more than 288 ps, up to 661.6 ps (``u_tile7/test_mode``) and 573.6 ps
 (``u_tile4/slice_pixels[17]``).
 
-Two changes to the flat check followed, run on r13's sign-off files at the
-commit of this record. The port budgets now count from the register that
-the top alone chooses when it is timed with the tile's view, as sign-off
-times it, in place of the mean over both levels; and the check reports every
-pin over its slew limit. Read so, the check gives:
+Three changes to the flat check followed, run on r13's sign-off files. The
+port budgets now count from the register that the top alone chooses when it
+is timed with the tile's view, as sign-off times it, in place of the mean
+over both levels. The check reports every pin over its slew limit. And the
+parasitics are read only once: read a second time with ``read_spef -path``,
+with no delays computed in between, the tiles' nets carried more
+capacitance (``u_tile2/copy_window`` 17.8 fF against 10.7 fF), which moved
+the tiles' clock arrivals 16 to 26 ps later and made a path inside
+``u_tile2`` read -64.8 ps. That was also the fault of the reverted attempt
+of 5bdcd2b, which computed no delays while its SDC was read. Read so, the
+check gives:
 
 .. code-block:: text
 
-   func  SS  setup  all   -68.2 ps  scan_in[7] to u_tile3/res_row[2]$_SDFFE_PN0P_/SI  FAIL
-   func  FF  hold   all     3.8 ps  u_tile2/u_averager.reference[31]$_DFF_P_/QN to u_tile2/u_patch_store.rows[0][63]$_DFF_P_/SI
-   func  SS  skew   clk    66.5 ps  53057 pins
-   func  SS  slew   289 pins over their limit, worst 573.7 ps against 320.0 ps at u_tile4/hold2094/A  FAIL
-   func  FF  slew   87 pins over their limit, worst 503.6 ps against 320.0 ps at u_tile4/hold2094/A  FAIL
+   func  SS  setup  all   -74.3 ps  scan_in[7] to u_tile3/res_row[2]$_SDFFE_PN0P_/SI  FAIL
+   func  FF  hold   all     6.6 ps  gen_bank[12].u_bank.pending[59]$_DFF_P_/QN to gen_bank[12].u_bank.ram_write$_DFF_P_/SI
+   func  SS  skew   clk    55.3 ps  53057 pins
+   func  SS  slew   33 pins over their limit, worst 573.7 ps against 320.0 ps at u_tile4/hold2094/A  FAIL
+   func  FF  slew   15 pins over their limit, worst 503.6 ps against 320.0 ps at u_tile4/hold2094/A  FAIL
+   func  SS  latency  tiles 44832 pins 484.7 to 539.2 ps, top 8225 pins 499.1 to 540.0 ps
    func  SS  budgets  clk from u_collector.bus_data[135]$_DFF_P_/CLK
 
 The top-alone session in sta chose ``u_collector.bus_data[135]`` at SS,
 while sign-off's own session chose ``u_aligner.segment_register[430]``;
-both arrive at 561 ps there. With the budgets counted from the flat mean
-(the check at 211331c), the tiles' register arrivals read 484.7 to 539.2 ps
-at SS, and with the new reading 500.6 to 565.6 ps, with the top's registers
-at 499.1 to 540.0 ps in both. The two differ only in whether delays were
-computed while the SDC was read, before the parasitics were read again. The
-cause of that 16 to 26 ps is not yet found, and it moves flat skew between
-55.3 and 66.5 ps and flat hold between 0.0 and 3.8 ps.
+both arrive at 561 ps there. The flat mean lies earlier than the top's own,
+because the tiles' registers arrive earlier, so the miss grew from the
+-67.4 ps that the check of 211331c read to -74.3 ps. The late-tile-clock
+fault case of the check still fails, on skew (287.0 ps).
 
 The fix is a slew limit at the tile's pins in the top's repair: each top
 net that ends on a tile pin is held to 320 ps less margin there, by sizing
 and buffering, which takes in the ``test_mode`` lines and the slice nets of
 ``u_tile4``. That changes the top's ECO and later stages and was not run in
-this build. The flat check stays open in signoff/pending.
+this build (r14 ran it on this build's route database). The flat check
+stays open in signoff/pending.
 
 What was not run
 ================
 
-The top's repair with a slew limit at the tile's pins, and a flat check after
-it. The cause of the tiles' arrival difference between the two readings of
-the flat check.
+A top build from a clean checkout with a slew limit at the tile's pins (r14
+ran the top's ECO and later stages only).
 
 .. figure:: images/r13_top_final.png
    :width: 60%

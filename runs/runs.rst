@@ -34,6 +34,7 @@ first column.
    r12_release.rst                 srs_top     9f664cf   sign-off   +9.3      0.0        +6.6      0      6,291
    r13_release.rst                 srs_tile    211331c   sign-off   +109.6    0.0        +4.8      0      4,265
    r13_release.rst                 srs_top     211331c   sign-off   +9.3      0.0        +6.6      0      6,291
+   r14_top_tile_pin_slew.rst       srs_top     dc34449   sign-off   +11.6     0.0        +6.6      0      6,298
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard

@@ -33,10 +33,10 @@ the run that did. Records of the runs are in runs/.
 | Clock `clk`, top | as above | +9.3 ps setup slack in sign-off, worst of every mode and clock | r13 |
 | Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met in the top's sign-off (inside the worst slack above) | r13 |
 | Hold | 8 ps uncertainty at SS and FF | tile +4.8 ps, top +6.6 ps in sign-off | r13 |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `scan_in[7]` into `u_tile3` in func mode misses setup by 68.2 ps | r13 |
-| Clock skew | at most 100 ps through the hierarchy | 66.5 ps over both levels' `clk` registers (flat) | r13 |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off; flat, `scan_in[7]` into `u_tile3` in func mode misses setup by 74.3 ps | r13 |
+| Clock skew | at most 100 ps through the hierarchy | 55.3 ps over both levels' `clk` registers (flat) | r13 |
 | Skew at port registers | at most 50 ps | 12.7 ps for `clk` at SS in sign-off | r13 |
-| Slew | 320 ps, the kit's limit | both levels pass sign-off; flat, 289 pins inside the tiles over it (worst 573.7 ps) | r13 |
+| Slew | 320 ps, the kit's limit | both levels pass sign-off; flat, 33 pins inside the tiles over it (worst 573.7 ps) | r13 |
 | SLVT share | at most 35% at each level | tile 6.6%, top 5.3% (final) | r13 |
 | Static IR drop | at most 3% per rail at 1.25 times full load | VDD 2.20%, VSS 2.32% (both levels added, from the whole run's power) | r13 |
 | Idle power | at most 15% of full load | 9.2% (final netlists, extracted) | r13 |
@@ -63,13 +63,13 @@ the power ratios and the clock gate check pass (`make checks`), and
 `make checks-fault` shows each of the project's checks failing on a bad input.
 
 Open (signoff/pending): flat timing. Read flat, `scan_in[7]` misses setup in
-func mode by 68.2 ps, and 289 pins inside the tiles carry more than the
-kit's 320 ps of slew. The top's repair needs a slew limit at the tiles' pins
-(runs/r13_release.rst gives the cause and the fix). Two readings of the flat
-check differ by 16 to 26 ps in the tiles' clock arrivals, for a cause not
-yet found. The summed IR drop is judged on the whole workload run, which
-averages in the fill and the drain and reads about 20% below full load, so
-the 1.25 factor is not fully applied (doc/power.rst).
+func mode by 74.3 ps, and 33 pins inside the tiles carry more than the kit's
+320 ps of slew. r14 (dc34449) sized the drivers of the top's nets to the
+tiles' pins in the ECO, which took the miss to 70.7 ps and 15 pins; the
+remaining long wires need repeaters (runs/r14_top_tile_pin_slew.rst). The
+summed IR drop is judged on the whole workload run, which averages in the
+fill and the drain and reads about 20% below full load, so the 1.25 factor is
+not fully applied (doc/power.rst).
 
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS
 and views, runs `signoff` on both, checks the bump file against the grid and
