@@ -157,23 +157,52 @@ proc drive_ladder {master_name} {
     return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
+# Slew limits that the macros' views set at their input pins, as a dict of
+# cell/pin. OpenSTA holds them but gives Tcl no property for them.
+proc view_pin_slew_limits {corner} {
+    set limits {}
+    foreach lib [dict get $::macro_libs $corner] {
+        set handle [open $lib r]
+        set text [read $handle]
+        close $handle
+        set cells [regexp -all -inline -indices {cell \("?([^")]+)"?\) \{} $text]
+        for {set i 0} {$i < [llength $cells]} {incr i 2} {
+            lassign [lrange $cells $i [expr {$i + 3}]] header name next
+            set cell [string range $text {*}$name]
+            set body [string range $text [lindex $header 1] [expr {$next eq "" ? "end" : [lindex $next 0]}]]
+            foreach {all pin limit} [regexp -all -inline \
+                    {pin\("([^"]+)"\) \{\s*direction : input;\s*max_transition : ([0-9.]+);} $body] {
+                dict set limits $cell/$pin $limit
+            }
+        }
+    }
+    return $limits
+}
+
 proc upsize_slew_drivers {limit_ps margin_pct} {
-    set target [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set scale [expr {1.0 - $margin_pct / 100.0}]
+    set view_limits [view_pin_slew_limits SS]
     set sized 0
     set missed 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
+        # Each pin with its target: the kit's limit, or a tile's view's own
+        # limit at its pin where that is lower, less the margin
         set driver ""
         set pins {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
-            # A tile's view sets no slew limit at its pins, but the tile's
-            # first cells see the edge, so its pins are held to the limit too.
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set inst [$iterm getInst]
+            set pin_limit $limit_ps
+            set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $view_limits $key]} {
+                set pin_limit [expr {min($pin_limit, [dict get $view_limits $key])}]
+            }
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] [expr {$pin_limit * $scale}]
         }
         if {$driver eq ""} {
             continue
@@ -183,27 +212,36 @@ proc upsize_slew_drivers {limit_ps margin_pct} {
         if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
             continue
         }
-        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-        if {$slew <= $target} {
+        if {[slew_excess $pins] <= 0} {
             continue
         }
         set from [$master getName]
         foreach name [drive_ladder $from] {
             replace_cell [get_cells [$inst getName]] $name
-            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-            if {$slew <= $target} {
+            if {[slew_excess $pins] <= 0} {
                 break
             }
         }
-        if {$slew <= $target} {
+        set excess [slew_excess $pins]
+        if {$excess <= 0} {
             incr sized
         } else {
             incr missed
         }
-        puts [format "eco: %s on %s, %s sized to %s, slew %.1f ps" [$inst getName] [$net getName] \
-            $from [[$inst getMaster] getName] $slew]
+        puts [format "eco: %s on %s, %s sized to %s, %.1f ps %s its target" [$inst getName] [$net getName] \
+            $from [[$inst getMaster] getName] [expr {abs($excess)}] [expr {$excess <= 0 ? "under" : "over"}]]
     }
-    puts [format "eco: %d drivers sized under %.1f ps, %d still over it" $sized $target $missed]
+    puts [format "eco: %d drivers sized under their targets (%.0f%% under each pin's limit), %d still over" \
+        $sized $margin_pct $missed]
+}
+
+# Largest excess of slew over target among pins, given as pin and target pairs
+proc slew_excess {pins} {
+    set excess -1e30
+    foreach {pin target} $pins {
+        set excess [expr {max($excess, [get_property $pin slew_max] - $target)}]
+    }
+    return $excess
 }
 
 # ============================================================================

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/pin_slew_limits.tcl
 
 # Each corner gets a session of its own. With several loaded, every view would
 # take the slow corner's clock-to-output, which hides hold at the level above.
@@ -21,4 +22,7 @@ set_propagated_clock [all_clocks]
 file mkdir $build/views
 set view $build/views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view.part
+
+# Slew limits at the input pins, from this corner's delays
+add_pin_slew_limits $view.part [pin_slew_limits $slew_limit_ps]
 file rename -force $view.part $view
