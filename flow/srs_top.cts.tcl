@@ -721,6 +721,12 @@ puts "cts: widest leaf [lindex $reaches 0 0], [lindex $reaches 0 1] flops within
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+# Setup repair takes buffers out of critical nets without heed to the slew
+# limit that a tile's view sets at its pin: on r13's placement with r15's
+# views it left scan_in[5]'s net to u_tile2 at 438.7 ps against its 319.8 ps.
+# Repeaters go back where a limit is broken, ahead of hold repair.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Legal placement
