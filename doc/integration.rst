@@ -21,8 +21,15 @@ runs/r13_release.rst). It built both levels from an empty build folder to GDS
 and views, ran the sign-off of each level and then the project's own checks.
 Both sign-off runs gave SIGNOFF PASS, the tile's with 26 checks passed and the
 top's with 28, and so did the release runs (``signoff run --release``), with
-27 and 29. The items still open are listed in section 8. Every figure names
-its run.
+27 and 29. The run r15 (commit 9720b52, runs/r15_release.rst), release
+1.1, built both levels again from an empty build folder, with a slew limit
+at each input pin of the Liberty views and a second electrical repair after
+the top's setup repair at the tree stage. Its tile is r13's byte for byte
+but for the views' limits, and its top was placed and routed anew; its
+sign-off runs gave SIGNOFF PASS with 26 and 28 checks passed. The figures
+that r15 changed name r15 (sections 7 and 8); the others name r13, whose
+top they describe. The items still open are listed in section 8. Every
+figure names its run.
 
 2. Outline and pins
 ===================
@@ -430,6 +437,23 @@ cell of that name for each bank, and the chip must supply the memory's
 layout. The Liberty views give ``VDD`` and ``VSS`` as plain input pins
 without arcs.
 
+Each input pin with loads inside its level carries a ``max_transition``: the
+largest edge at the pin for which every load of the pin's net inside the
+level stays at the kit's 320 ps at that corner, on the level's extracted
+parasitics (flow/pin_slew_limits.tcl). The chip's nets to the pins must meet
+it, and the top's own nets to the tiles are repaired and signed off against
+it. In r15 the tile's limits lie between 311.3 and 319.8 ps at SS, 311.0 and
+319.8 ps at TT, and 310.4 and 319.8 ps at FF, on 91 pins; the 48 bits of
+``slice_pixels`` and the ``test_mode`` pin that no cell inside the tile reads
+carry none. The top's lie between 271.9 and 319.9 ps at SS, 270.3 and
+319.8 ps at TT, and 267.8 and 319.8 ps at FF, on 85 pins.
+
+The views' setup and hold values at the input pins are single values,
+written for the edge that the session sets at the pin, and without the 5%
+derate, which ``write_timing_model`` does not take in (runs/r15_release.rst).
+Read flat in r15, a path into a tile needed 70.9 ps more than the top
+reads through the tile's view.
+
 7.2 Read-back
 -------------
 
@@ -460,26 +484,26 @@ the table below requires.
                                               at its LEF size and placed eight times
    ============================  ===========  ==================================================
 
-All 14 read-backs passed in r13, seven on the views of each level. Their
+All 14 read-backs passed in r15, seven on the views of each level. Their
 reports are in build/LEVEL/read_back/.
 
 8. Open items
 =============
 
-Both levels gave SIGNOFF PASS in r13, and the only row left in
+Both levels gave SIGNOFF PASS in r15, and the only row left in
 signoff/pending is the flat timing check's. The items below are open in the
 views described here.
 
-.. table:: Open items (r13)
+.. table:: Open items (r15)
 
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   flat timing         setup -74.3 ps at SS in func mode from ``scan_in[7]`` into
-                       ``u_tile3``, and 33 pins inside the tiles over the 320 ps
-                       slew limit (worst 573.7 ps), because the top's wires reach
-                       the tiles' pins with slow edges; hold +6.6 ps at FF and
-                       ``clk`` skew 55.3 ps pass (runs/r13_release.rst)
+   flat timing         setup -2.4 ps at SS in func mode from ``scan_in[13]`` into
+                       ``u_tile6``, which the top reads at +68.5 ps through the
+                       tile's view (section 7.1); hold +5.5 ps at FF, ``clk`` skew
+                       60.8 ps and slew, with no pin over its limit, pass
+                       (runs/r15_release.rst)
    Liberty clock arcs  for ``clk`` at TT and FF the minimum clock tree path exceeds
                        the maximum one, and at SS the two lie 174 to 188 ps apart
                        (section 4.3)

@@ -35,11 +35,13 @@ first column.
    r13_release.rst                 srs_tile    211331c   sign-off   +109.6    0.0        +4.8      0      4,265
    r13_release.rst                 srs_top     211331c   sign-off   +9.3      0.0        +6.6      0      6,291
    r14_top_tile_pin_slew.rst       srs_top     dc34449   sign-off   +11.6     0.0        +6.6      0      6,298
+   r15_release.rst                 srs_tile    ca36b81   sign-off   +109.6    0.0        +4.8      0      4,265
+   r15_release.rst                 srs_top     9720b52   sign-off   +28.6     0.0        +5.7      0      6,318
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 to r13 it is the sign-off hold slack at FF in func mode.
+for r08 to r15 it is the sign-off hold slack at FF in func mode.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -56,4 +58,6 @@ by the pin that each chain of them serves.
    r12   srs_top   3,962   871     2,604       487
    r13   srs_tile  872     224     648         0
    r13   srs_top   3,962   871     2,604       487
+   r15   srs_tile  872     224     648         0
+   r15   srs_top   4,084   849     2,815       420
    ====  ========  ======  ======  ==========  ==========

@@ -23,17 +23,17 @@ srs_top,bench_idle_start_ns,213.6
 srs_top,bench_pixels_per_cycle,2.5233
 srs_top,bench_steady_end_ns,20722
 srs_top,bench_steady_start_ns,7736
-srs_top,cell_area_um2,6291.34
+srs_top,cell_area_um2,6318.37
 srs_top,core_area_um2,110230
 srs_top,die_area_um2,111724
 srs_top,excepted_endpoints,1144
 srs_top,exceptions,16
-srs_top,hold_slack_ns,0.006552
+srs_top,hold_slack_ns,0.005668
 srs_top,max_delays_ns,11
 srs_top,period_ns,1
-srs_top,power_mw,98.4451
-srs_top,setup_slack_ns,0.009265
+srs_top,power_mw,98.5406
+srs_top,setup_slack_ns,0.028599
 srs_top,synth_cells,33316
 srs_top,throughput_vs_specified,1.01852
-srs_top,timed_endpoints,39798
-srs_top,wire_length_um,573764
+srs_top,timed_endpoints,39814
+srs_top,wire_length_um,575621
