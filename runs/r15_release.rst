@@ -222,6 +222,19 @@ four endpoints miss setup at SS, the ``scan_in[1]`` pins of ``u_tile7``,
 top's own repair is then left to close about 20 ps on those four nets, with
 the whole top rebuilt against the new views.
 
+Such a rebuild started at the end of this work on a copy of r15's build, at
+3144544 on that branch (the views above, and ECO slew sizing that leaves out
+tile pins without a limit). At the tree stage it read SS WNS -125.4 ps (TNS
+-300.2 ps) on ``scan_in[7]`` into ``u_tile3``, with the tile's setup value
+of 111.8 ps, where r15 read -20.1 ps; r15 gained 48.7 ps from there to its
+final database. Its end was not reached here. The paths that bind are the
+scan inputs' in func mode: each carries a 400 ps input budget at 1 GHz, the
+top's wire to the tile, and the tile's own hold buffers on its scan input
+(eight on ``scan_in[1]``), while ``scan_en`` holds every scan flop on its
+functional input in that mode and shift runs at 100 MHz. A func-mode false
+path from the scan inputs would be an exception with its proof, and has not
+been made.
+
 Release runs
 ============
 
