@@ -230,6 +230,8 @@ figures of the runs named.
    srs_tile  steady      0.311%, 2.0 mV   0.307%, 1.9 mV   0.5%   r05
    srs_top   whole run   1.514%, 9.54 mV  1.609%, 10.1 mV  1.9%   r13
    srs_top   steady      2.016%, 12.7 mV  2.018%, 12.7 mV  1.9%   r07
+   srs_tile  whole run   0.247%, 1.56 mV  0.248%, 1.56 mV  0.5%   r15
+   srs_top   whole run   1.515%, 9.54 mV  1.526%, 9.61 mV  1.9%   r15
    ========  ==========  ===============  ===============  =====  ======
 
 In the tile both worst points lie at clock buffers, ``clkbuf_3_0_0__24586_``
@@ -240,7 +242,29 @@ the channel between the west tiles and the banks (x 73.0 um, y 183.1 um).
 Over the whole run the tiles' supply pins read at most 1.514% on ``VDD`` and
 1.407% on ``VSS``, the banks at most 1.300% and 1.217%, and the top's own
 cells at most 1.452% and 1.609%. The sign-off runs write the drop as tables
-of node voltages and give no map picture.
+of node voltages, the voltage at every cell's supply terminal, and give no
+picture.
+
+The maps below are drawn from those tables of r15's sign-off runs by
+scripts/ir_map.py, which keeps the worst ``VDD`` drop in each square of
+1 um and colours it from dark blue (no drop) through green and yellow to red
+at the level's worst drop: 1.56 mV in the tile and 9.54 mV in the top.
+White squares hold no supply terminal of the level: in the top these are
+the sixteen banks, in two columns of eight. The top's map spans its own
+cells only, so the tiles lie outside it; their own drop is in the tile's
+map.
+
+.. figure:: images/ir_srs_tile_VDD.png
+   :width: 20%
+
+   Static ``VDD`` drop of the tile over the whole run, r15, 68 x 108 um
+   (dark blue 0 mV to red 1.56 mV).
+
+.. figure:: images/ir_srs_top_VDD.png
+   :width: 30%
+
+   Static ``VDD`` drop of the top's own cells over the whole run, r15, the
+   185 x 439 um that they span (dark blue 0 mV to red 9.54 mV).
 
 5.2 Both levels
 ---------------
