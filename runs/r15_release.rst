@@ -255,4 +255,10 @@ and in the release run. r15 is release 1.1.
 .. figure:: images/r15_top_final.png
    :width: 60%
 
-   The routed top, r15. The tile is r13's (images/r13_tile_final.png).
+   The routed top, r15.
+
+.. figure:: images/r13_tile_final.png
+   :width: 40%
+
+   The routed tile, r15: scripts/layout_image.py drew r15's final tile DEF
+   into a file equal byte for byte to r13's picture, which is shown here.
