@@ -205,8 +205,8 @@ allows, hold values the fastest.
 Next
 ====
 
-flow/view_checks.tcl, on the branch ``view-checks`` and not yet built into
-a run, writes each view twice in its corner's session: its setup values
+flow/view_checks.tcl, on the branch ``view-checks`` and not on the main
+line, writes each view twice in its corner's session: its setup values
 come from a model with each data pin's edge at its slew limit, its hold
 values from one with ideal edges, and each pin's values grow by what the
 derate costs its worst path inside the level (the slack of that path with
@@ -222,13 +222,15 @@ four endpoints miss setup at SS, the ``scan_in[1]`` pins of ``u_tile7``,
 top's own repair is then left to close about 20 ps on those four nets, with
 the whole top rebuilt against the new views.
 
-Such a rebuild started at the end of this work on a copy of r15's build, at
-3144544 on that branch (the views above, and ECO slew sizing that leaves out
-tile pins without a limit). At the tree stage it read SS WNS -125.4 ps (TNS
+Such a rebuild, r16, ran on a copy of r15's build at 3144544 on that
+branch (the views above, and ECO slew sizing that leaves out tile pins
+without a limit). At the tree stage it read SS WNS -125.4 ps (TNS
 -300.2 ps) on ``scan_in[7]`` into ``u_tile3``, with the tile's setup value
 of 111.8 ps, where r15 read -20.1 ps; r15 gained 48.7 ps from there to its
-final database. Its end was not reached here. The paths that bind are the
-scan inputs' in func mode: each carries a 400 ps input budget at 1 GHz, the
+final database. After the repair at global route it read -136.8 ps (TNS
+-399.1 ps) on the same path, against r15's -8.6 ps there, and it was stopped
+before detailed routing, since it was not converging. The paths that bind
+are the scan inputs' in func mode: each carries a 400 ps input budget at 1 GHz, the
 top's wire to the tile, and the tile's own hold buffers on its scan input
 (eight on ``scan_in[1]``), while ``scan_en`` holds every scan flop on its
 functional input in that mode and shift runs at 100 MHz. A func-mode false

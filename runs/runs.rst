@@ -37,11 +37,14 @@ first column.
    r14_top_tile_pin_slew.rst       srs_top     dc34449   sign-off   +11.6     0.0        +6.6      0      6,298
    r15_release.rst                 srs_tile    ca36b81   sign-off   +109.6    0.0        +4.8      0      4,265
    r15_release.rst                 srs_top     9720b52   sign-off   +28.6     0.0        +5.7      0      6,318
+   r15_release.rst (r16)           srs_top     3144544   route      -136.8    -399.1     +15.0     --     --
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 to r15 it is the sign-off hold slack at FF in func mode.
+for r08 to r15 it is the sign-off hold slack at FF in func mode. r16, on the
+branch view-checks, was stopped after the repair at global route, whose
+figures (SS) it gives; its record is in r15_release.rst.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
