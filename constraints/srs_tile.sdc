@@ -40,6 +40,15 @@ set_input_delay  {*}$outside -max 350 [all_inputs -no_clocks]
 # rest here (doc/floorplan.rst, section 3.2). With a minimum of 0, flat timing
 # missed hold by 24.5 ps into a tile (r10).
 set_input_delay  {*}$outside -min -30 [all_inputs -no_clocks]
+
+# The scan inputs come from the top's ports across the top's wires, not from
+# a spine register. Held at -30 ps, scan_in[1] took eight hold buffers ahead
+# of its first flop, whose clock lies 56 ps after the mean at FF, and flat
+# timing missed setup by 2.4 ps on that path into the farthest tile (r15).
+# They are held for 0 ps here, and the top's hold repair adds what a tile
+# near the ports needs (doc/floorplan.rst, section 3.2).
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+
 set_output_delay {*}$outside -max 350 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
 

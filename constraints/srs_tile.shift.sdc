@@ -40,5 +40,6 @@ set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
 # Inputs are held as in func (srs_tile.sdc).
 set_input_delay  {*}$outside -min -30  [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
