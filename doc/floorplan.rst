@@ -189,3 +189,15 @@ in all, less the launching register's 24 ps minimum clock-to-output, so -30
 ps leaves 7 ps for the routed clock. Flat timing of r11 read the worst hold
 into a tile at +57.0 ps at FF, where r10 with a minimum of 0 had missed by
 24.5 ps.
+
+The scan inputs are held for 0 ps instead. No spine register launches them:
+they come from the top's own ports, which the chip holds for 0 ps at the
+top's mean arrival, across the top's wires from the south edge. Any hold
+delay that a tile near the ports needs beyond that is added by the top's
+hold repair, which reads the tile's hold values at those pins from its
+timing view. A tile far from the ports gets it from the wires, which are
+also its setup path. Held at -30 ps, the tile placed eight hold buffers
+between ``scan_in[1]`` and its first flop (``res_row[2]``, whose clock lies
+56 ps after the tile's mean at FF), and flat timing of r15 missed setup in
+func mode by 2.4 ps on that path into the farthest tile. At 0 ps the tile
+places six.

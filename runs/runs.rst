@@ -38,13 +38,19 @@ first column.
    r15_release.rst                 srs_tile    ca36b81   sign-off   +109.6    0.0        +4.8      0      4,265
    r15_release.rst                 srs_top     9720b52   sign-off   +28.6     0.0        +5.7      0      6,318
    r15_release.rst (r16)           srs_top     3144544   route      -136.8    -399.1     +15.0     --     --
+   r17_release.rst                 srs_tile    05a9811   sign-off   +108.5    0.0        +3.9      0      4,265
+   r17_release.rst                 srs_top     05a9811   sign-off   +27.3     0.0        +6.4      0      6,296
+   r17_release.rst (r18)           srs_top     9882496   route      -6.5      -6.5       +15.0     --     --
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
 cells only, without the banks and tiles. For r07 the hold figure is at FF;
-for r08 to r15 it is the sign-off hold slack at FF in func mode. r16, on the
+for r08 to r17 it is the sign-off hold slack at FF in func mode. r16, on the
 branch view-checks, was stopped after the repair at global route, whose
-figures (SS) it gives; its record is in r15_release.rst.
+figures (SS) it gives; its record is in r15_release.rst. r18 held the tile's
+scan inputs for -15 ps on 9882496, an SDC change that was not committed; its
+detailed routing was killed for lack of memory, and it gives the figures
+(SS) after the repair at global route. Its record is in r17_release.rst.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -63,4 +69,6 @@ by the pin that each chain of them serves.
    r13   srs_top   3,962   871     2,604       487
    r15   srs_tile  872     224     648         0
    r15   srs_top   4,084   849     2,815       420
+   r17   srs_tile  871     221     650         0
+   r17   srs_top   3,718   859     2,573       286
    ====  ========  ======  ======  ==========  ==========
