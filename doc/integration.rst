@@ -28,8 +28,13 @@ the top's setup repair at the tree stage. Its tile is r13's byte for byte
 but for the views' limits, and its top was placed and routed anew; its
 sign-off runs gave SIGNOFF PASS with 26 and 28 checks passed. The figures
 that r15 changed name r15 (sections 7 and 8); the others name r13, whose
-top they describe. The items still open are listed in section 8. Every
-figure names its run.
+top they describe. The run r17 (commit 05a9811, runs/r17_release.rst),
+release 1.2, built both levels again from a clean clone with the tile's scan
+inputs held for 0 ps in place of -30 ps. Its sign-off runs gave SIGNOFF PASS
+with 26 and 29 checks passed, and all of the project's own checks passed,
+flat timing among them. Its pins, outline, grid and clock structure are
+r15's. The items still open are listed in section 8. Every figure names its
+run.
 
 2. Outline and pins
 ===================
@@ -442,17 +447,18 @@ largest edge at the pin for which every load of the pin's net inside the
 level stays at the kit's 320 ps at that corner, on the level's extracted
 parasitics (flow/pin_slew_limits.tcl). The chip's nets to the pins must meet
 it, and the top's own nets to the tiles are repaired and signed off against
-it. In r15 the tile's limits lie between 311.3 and 319.8 ps at SS, 311.0 and
-319.8 ps at TT, and 310.4 and 319.8 ps at FF, on 91 pins; the 48 bits of
-``slice_pixels`` and the ``test_mode`` pin that no cell inside the tile reads
-carry none. The top's lie between 271.9 and 319.9 ps at SS, 270.3 and
-319.8 ps at TT, and 267.8 and 319.8 ps at FF, on 85 pins.
+it. In r15 and r17 the tile's limits lie between 311.3 and 319.8 ps at SS,
+311.0 and 319.8 ps at TT, and 310.4 and 319.8 ps at FF, on 91 pins; the 48
+bits of ``slice_pixels`` and the ``test_mode`` pin that no cell inside the
+tile reads carry none. In r17 the top's lie between 268.5 and 319.9 ps at
+SS, 266.9 and 319.8 ps at TT, and 264.4 and 319.8 ps at FF, on 85 pins.
 
 The views' setup and hold values at the input pins are single values,
 written for the edge that the session sets at the pin, and without the 5%
 derate, which ``write_timing_model`` does not take in (runs/r15_release.rst).
 Read flat in r15, a path into a tile needed 70.9 ps more than the top
-reads through the tile's view.
+reads through the tile's view. The flat timing check holds those paths, and
+passed in r17 with +10.1 ps of setup and +6.4 ps of hold.
 
 7.2 Read-back
 -------------
@@ -484,26 +490,23 @@ the table below requires.
                                               at its LEF size and placed eight times
    ============================  ===========  ==================================================
 
-All 14 read-backs passed in r15, seven on the views of each level. Their
+All 14 read-backs passed in r15 and in r17, seven on the views of each level. Their
 reports are in build/LEVEL/read_back/.
 
 8. Open items
 =============
 
-Both levels gave SIGNOFF PASS in r15, and the only row left in
-signoff/pending is the flat timing check's. The items below are open in the
+Both levels gave SIGNOFF PASS in r17, every one of the project's own checks
+passed, and signoff/pending holds no row. The items below are open in the
 views described here.
 
-.. table:: Open items (r15)
+.. table:: Open items (r17)
 
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   flat timing         setup -2.4 ps at SS in func mode from ``scan_in[13]`` into
-                       ``u_tile6``, which the top reads at +68.5 ps through the
-                       tile's view (section 7.1); hold +5.5 ps at FF, ``clk`` skew
-                       60.8 ps and slew, with no pin over its limit, pass
-                       (runs/r15_release.rst)
+   view check values   the setup and hold values at the input pins are written for
+                       an ideal edge and without the derate (section 7.1)
    Liberty clock arcs  for ``clk`` at TT and FF the minimum clock tree path exceeds
                        the maximum one, and at SS the two lie 174 to 188 ps apart
                        (section 4.3)

@@ -232,6 +232,8 @@ figures of the runs named.
    srs_top   steady      2.016%, 12.7 mV  2.018%, 12.7 mV  1.9%   r07
    srs_tile  whole run   0.247%, 1.56 mV  0.248%, 1.56 mV  0.5%   r15
    srs_top   whole run   1.515%, 9.54 mV  1.526%, 9.61 mV  1.9%   r15
+   srs_tile  whole run   0.248%, 1.56 mV  0.248%, 1.56 mV  0.5%   r17
+   srs_top   whole run   1.515%, 9.54 mV  1.734%, 10.9 mV  1.9%   r17
    ========  ==========  ===============  ===============  =====  ======
 
 In the tile both worst points lie at clock buffers, ``clkbuf_3_0_0__24586_``
@@ -285,8 +287,12 @@ check's whole-run figure stands near the drop at full load rather than at
    Window      VDD         VSS         Limit  Run
    ==========  ==========  ==========  =====  =============
    whole run   2.20%       2.32%       3%     r13
+   whole run   2.20%       2.48%       3%     r17
    steady      2.91%       2.91%       3%     r05 and r07
    ==========  ==========  ==========  =====  =============
 
-The summed check passed in r13 on the whole run, with 0.68% left on ``VSS``.
+The summed check passed in r13 on the whole run, with 0.68% left on ``VSS``,
+and in r17 with 0.52% left. In r17 the top's worst ``VSS`` point is again a
+buffer in the channel between the west tiles and the banks (x 72.1 um,
+y 151.2 um).
 The steady figures of r05 and r07 left 0.09%.
