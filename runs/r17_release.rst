@@ -96,7 +96,8 @@ Tile
             setup_slack_ns=0.10849 hold_slack_ns=0.003907 timed_endpoints=22606
 
 Setup fell from +109.6 to +108.5 ps and hold at FF from +4.8 to +3.9 ps in
-sign-off; the worst hold is not on a scan path.
+sign-off; the worst hold is not on a scan path
+(``slice_pixels[49]`` to ``g_engine[0].u_engine.candidate_pixels[49]``).
 
 Top
 ===
