@@ -270,10 +270,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $clones clock gate clones, [llength $gated_nets] spine clock gates in all"
 
+# A buffer just inside the pclk port drives the tree. Without it the port's
+# timing view carried the 15 fF of wire to the tree's root.
 set pclk_sinks [take_sinks $pclk_net]
+set pclk_box   [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set core       [$block getCoreArea]
+set pclk_x     [expr {min(max([um [$pclk_box xCenter]], [um [$core xMin]] + $core_margin_um),
+                          [um [$core xMax]] - $core_margin_um - 2.0)}]
+set pclk_y     [expr {min(max([um [$pclk_box yCenter]], [um [$core yMin]] + $core_margin_um),
+                          [um [$core yMax]] - $core_margin_um - 1.0)}]
+set pclk_root  [clock_net pclk_port_clock]
+place_buffer pclk_port_root $clock_band_buffer $pclk_net $pclk_root $pclk_x $pclk_y
 foreach sink $pclk_sinks {
-    $sink connect $pclk_net
+    $sink connect $pclk_root
 }
+puts "cts: pclk port buffer at [format %.2f $pclk_x] [format %.2f $pclk_y]"
 puts "cts: [llength $spine_sinks] spine sinks of clk, [llength $gated_nets] spine clock gates, [dict size $macro_gates] macro gates, [llength $pclk_sinks] pclk sinks"
 
 # ============================================================================
@@ -395,7 +406,7 @@ dict for {macro gate} $macro_gates {
 # the list would get no tree at all.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -clk_nets [concat [lmap net $band_nets {$net getName}] $gated_nets [list [$pclk_net getName]]] \
+    -clk_nets [concat [lmap net $band_nets {$net getName}] $gated_nets [list [$pclk_root getName]]] \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_um \
     -repair_clock_nets

@@ -89,29 +89,30 @@ reason = "request and acknowledge levels of the four-phase handshakes, each thro
 # Status levels
 [[crossing]]
 scheme = "synchroniser"
-from   = ["clk_released", "cfg_loaded", "status_busy", "status_errors"]
-reason = "clk-domain levels for STATUS and for the reload after a clk reset, each bit synchronized on its own"
+from   = ["clk_released", "cfg_loaded", "status_busy", "status_errors", "bist_busy", "bist_start_dropped"]
+reason = "clk-domain levels for STATUS, the reload after a clk reset and the BIST start check, each bit synchronized on its own"
 
 # Data held under a handshake
 [[crossing]]
 scheme = "qualified"
 from   = ["snapshot_width512", "snapshot_offsets"]
 to     = ["cfg_width512", "cfg_offsets"]
-reason = "the snapshot holds while the transfer request is high, and the copy loads on the synchronized request"
+reason = "the snapshot changes only while the transfer request and its acknowledge are both low (commit, or defaults after three pclk edges with both resets asserted), and the copy loads on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["bist_result"]
 to     = ["u_apb_regs.result_held"]
-reason = "the BIST result holds while its request is high, and is taken on the synchronized request"
+reason = "the BIST result is loaded only when a result is opened for a start that the clk side took, never on a reset, holds while its request is high, and is taken on the synchronized request"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset_sync_clk.stage1", "u_reset_sync_clk.stage2"]
+to     = ["u_reset_sync_clk.stage1", "u_reset_sync_clk.stage2",
+          "u_reset_sync_clk_pclk.stage1", "u_reset_sync_clk_pclk.stage2"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through srs_reset_sync on clk"
+reason = "asserted asynchronously and released through srs_reset_sync on clk, and through a second one on pclk for the power-up overlap and the BIST outcome"
 
 [[crossing]]
 scheme = "reset"

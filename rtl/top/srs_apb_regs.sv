@@ -7,6 +7,7 @@ module srs_apb_regs
 (
   input  logic                                pclk,
   input  logic                                presetn,
+  input  logic                                clk_rst_n,
 
   // APB
   input  logic                                apb_psel,
@@ -25,13 +26,15 @@ module srs_apb_regs
   input  logic                                transfer_ack,
   output logic                                bist_start_request,
   input  logic                                bist_start_ack,
+  input  logic                                bist_start_dropped,
   output logic                                error_clear_request,
   input  logic                                error_clear_ack,
 
   // From the clk domain
   input  logic                                bist_result_request,
-  input  logic [3:0]                          bist_result,
+  input  logic [2:0]                          bist_result,
   output logic                                bist_result_ack,
+  input  logic                                bist_busy,
   input  logic                                clk_released,
   input  logic                                cfg_loaded,
   input  logic                                status_busy,
@@ -56,9 +59,6 @@ module srs_apb_regs
   localparam logic [15:0] ID_CODE           = 16'h5352;
   localparam logic [7:0]  ID_VERSION        = 8'h01;
 
-  // BIST_STATUS bits 4:1, in the order of bist_result
-  localparam int          RESULT_ABORTED    = 2;
-
   function automatic logic [PASSES*OFFSET_BITS-1:0] default_offsets();
     logic [PASSES*OFFSET_BITS-1:0] entries;
     for (int pass = 0; pass < PASSES; pass++) begin
@@ -77,17 +77,37 @@ module srs_apb_regs
   logic       cfg_loaded_seen;
   logic       busy_seen;
   logic [2:0] errors_seen;
+  logic       bist_busy_seen;
+  logic       start_dropped_seen;
 
-  // Not reset, so that STATUS follows the clk domain through a presetn reset
-  // and the power-up rule sees the clk domain's own reset.
+  // Not reset, so that STATUS and the BIST state follow the clk domain
+  // through a presetn reset
   srs_sync #(
-    .WIDTH (6)
+    .WIDTH (8)
   ) status_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     ({status_errors, status_busy, cfg_loaded, clk_released}),
-    .q     ({errors_seen, busy_seen, cfg_loaded_seen, clk_released_seen})
+    .d     ({bist_start_dropped, bist_busy, status_errors, status_busy, cfg_loaded, clk_released}),
+    .q     ({start_dropped_seen, bist_busy_seen, errors_seen, busy_seen, cfg_loaded_seen, clk_released_seen})
   );
+
+  // ==========================================================================
+  // Power-up overlap
+  // ==========================================================================
+
+  // Both resets must be seen at three pclk edges in a row. Resets that do not
+  // overlap at the ports give at most two, because clk_rst_n is released on
+  // the second pclk edge after rst_n.
+  logic       both_in_reset;
+  logic [1:0] overlap_history;
+  logic       power_up;
+
+  assign both_in_reset = ~presetn & ~clk_rst_n;
+  assign power_up      = both_in_reset & (&overlap_history);
+
+  always_ff @(posedge pclk) begin
+    overlap_history <= both_in_reset ? {overlap_history[0], 1'b1} : 2'b00;
+  end
 
   // ==========================================================================
   // Access decode
@@ -141,7 +161,8 @@ module srs_apb_regs
   assign write_one       = apb_pwdata[0];
   assign dy_in_range     = ($signed(apb_pwdata[DY_BITS-1:0]) >= -8)
                          && ($signed(apb_pwdata[DY_BITS-1:0]) <= 8);
-  assign start_refused   = is_bist_control & write_one & (busy_seen | bist_running | ~start_idle);
+  assign start_refused   = is_bist_control & write_one
+                         & (busy_seen | bist_busy_seen | bist_running | ~start_idle);
 
   assign slave_error     = ~is_mapped
                          | (apb_pwrite & (is_read_only | (is_offset & ~dy_in_range) | start_refused));
@@ -188,14 +209,13 @@ module srs_apb_regs
     end
   end
 
-  // presetn alone leaves the snapshot as it is, so that a transfer in flight
-  // reads stable data. It takes the defaults only while the clk domain is in
-  // reset too, which is the power-up case.
+  // The snapshot changes only while the transfer is idle, so the clk side
+  // never samples it in a change. presetn alone leaves it as it is.
   always_ff @(posedge pclk) begin
-    if (!presetn && !clk_released_seen) begin
+    if (power_up && transfer_idle) begin
       snapshot_width512 <= 1'b0;
       snapshot_offsets  <= DEFAULT_OFFSETS;
-    end else if (commit_fire) begin
+    end else if (commit_fire && presetn) begin
       snapshot_width512 <= width512;
       snapshot_offsets  <= offsets;
     end
@@ -259,7 +279,8 @@ module srs_apb_regs
     .open    (commit_fire | reload_wanted),
     .ack     (transfer_ack),
     .request (transfer_request),
-    .idle    (transfer_idle)
+    .idle    (transfer_idle),
+    .done    ()
   );
 
   // ==========================================================================
@@ -286,7 +307,8 @@ module srs_apb_regs
     .open    (clear_write | clear_pending),
     .ack     (error_clear_ack),
     .request (error_clear_request),
-    .idle    (clear_idle)
+    .idle    (clear_idle),
+    .done    ()
   );
 
   // ==========================================================================
@@ -294,6 +316,7 @@ module srs_apb_regs
   // ==========================================================================
 
   logic start_write;
+  logic start_done;
   logic result_take;
 
   assign start_write = write_fire & is_bist_control & write_one;
@@ -304,11 +327,14 @@ module srs_apb_regs
     .open    (start_write),
     .ack     (bist_start_ack),
     .request (bist_start_request),
-    .idle    (start_idle)
+    .idle    (start_idle),
+    .done    (start_done)
   );
 
   // A result still offered after presetn is taken, so that a run that
   // outlives the reset shows its outcome.
+  logic run_orphaned;
+
   srs_handshake_receive #(
     .TAKE_AFTER_RESET (1'b1)
   ) result_receive (
@@ -316,10 +342,11 @@ module srs_apb_regs
     .rst_n   (presetn),
     .request (bist_result_request),
     .take    (result_take),
+    .drop    (),
     .ack     (bist_result_ack)
   );
 
-  logic [3:0] result_held;
+  logic [2:0] result_held;
   logic       result_new;
 
   always_ff @(posedge pclk) begin
@@ -336,24 +363,54 @@ module srs_apb_regs
     end
   end
 
-  // An abort report with no run of ours open comes from a reset of an idle
-  // clk domain and is dropped.
+  // A run counts as taken once its start handshake ends without dropped.
+  // From then on a rst_n seen here stops it: clk_rst_n is already released
+  // when the acknowledge of a start taken after an earlier rst_n arrives.
+  logic run_taken;
+  logic run_reset;
+
+  assign run_reset = bist_running & run_taken & ~clk_rst_n;
+
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       bist_running <= 1'b0;
+      run_taken    <= 1'b0;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
       bist_refused <= 1'b0;
     end else if (start_write) begin
       bist_running <= 1'b1;
+      run_taken    <= 1'b0;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
       bist_refused <= 1'b0;
-    end else if (result_new && (bist_running || !result_held[RESULT_ABORTED])) begin
+    end else if (start_done && bist_running && start_dropped_seen) begin
       bist_running <= 1'b0;
-      {bist_refused, bist_aborted, bist_pass, bist_done} <= result_held;
+      bist_aborted <= 1'b1;
+    end else if (run_reset) begin
+      bist_running <= 1'b0;
+      run_taken    <= 1'b0;
+      bist_aborted <= 1'b1;
+    end else if (result_new && (bist_running || run_orphaned)) begin
+      bist_running <= 1'b0;
+      run_taken    <= 1'b0;
+      {bist_refused, bist_pass, bist_done} <= result_held;
+    end else if (start_done && bist_running) begin
+      run_taken    <= 1'b1;
+    end
+  end
+
+  // A run open when presetn arrives is noted through that reset, so that its
+  // result is still shown. The note is cleared in the power-up overlap.
+  always_ff @(posedge pclk) begin
+    if (power_up) begin
+      run_orphaned <= 1'b0;
+    end else if (!presetn) begin
+      run_orphaned <= run_orphaned | bist_running;
+    end else if (start_write || result_new || !clk_rst_n) begin
+      run_orphaned <= 1'b0;
     end
   end
 

@@ -15,13 +15,15 @@ module srs_config_sync
   output logic                                transfer_ack,
   input  logic                                bist_start_request,
   output logic                                bist_start_ack,
+  output logic                                bist_start_dropped,
   input  logic                                error_clear_request,
   output logic                                error_clear_ack,
 
   // Toward the pclk domain
   output logic                                bist_result_request,
-  output logic [3:0]                          bist_result,
+  output logic [2:0]                          bist_result,
   input  logic                                bist_result_ack,
+  output logic                                bist_busy,
   output logic                                clk_released,
   output logic                                status_busy,
   output logic [2:0]                          status_errors,
@@ -67,6 +69,7 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (error_clear_request),
     .take    (error_clear),
+    .drop    (),
     .ack     (error_clear_ack)
   );
 
@@ -85,6 +88,7 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (transfer_request),
     .take    (transfer_take),
+    .drop    (),
     .ack     (transfer_ack)
   );
 
@@ -118,9 +122,9 @@ module srs_config_sync
   bist_state_t                        bist_state;
   logic [$clog2(SETTLE_CYCLES)-1:0]   settle_count;
   logic                               start_take;
+  logic                               start_drop;
   logic                               settle_end;
   logic                               refuse;
-  logic                               abort_pending;
   logic                               refuse_pending;
   logic                               end_pending;
   logic                               end_pass;
@@ -132,8 +136,22 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (bist_start_request),
     .take    (start_take),
+    .drop    (start_drop),
     .ack     (bist_start_ack)
   );
+
+  // A start that met this side's reset is acknowledged with dropped set, and
+  // the pclk side reads it as aborted. The level is set a cycle ahead of the
+  // acknowledge and holds while it is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_start_dropped <= 1'b0;
+    end else if (start_drop) begin
+      bist_start_dropped <= 1'b1;
+    end else if (start_take) begin
+      bist_start_dropped <= 1'b0;
+    end
+  end
 
   assign bist_active = (bist_state != BIST_IDLE);
   assign settle_end  = (bist_state == BIST_SETTLE) && (settle_count == '0);
@@ -187,46 +205,39 @@ module srs_config_sync
   logic result_idle;
   logic result_open;
 
-  assign result_open = result_idle & (abort_pending | refuse_pending | end_pending);
+  // Only a start that this side took gets a result. A reset offers none, so
+  // that nothing on this channel predates the start it would answer.
+  assign result_open = result_idle & (refuse_pending | end_pending);
+  assign bist_busy   = bist_active | refuse_pending | end_pending | ~result_idle;
 
-  // A reset of this side reports an abort. The pclk side drops the report
-  // unless it has a run open.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      abort_pending  <= 1'b1;
       refuse_pending <= 1'b0;
       end_pending    <= 1'b0;
       end_pass       <= 1'b0;
     end else begin
-      if (result_open) begin
-        abort_pending <= 1'b0;
-      end
-
       if (refuse) begin
         refuse_pending <= 1'b1;
-      end else if (result_open && !abort_pending) begin
+      end else if (result_open) begin
         refuse_pending <= 1'b0;
       end
 
       if (bist_state == BIST_RUN && bist_done) begin
         end_pending <= 1'b1;
         end_pass    <= bist_pass;
-      end else if (result_open && !abort_pending && !refuse_pending) begin
+      end else if (result_open && !refuse_pending) begin
         end_pending <= 1'b0;
       end
     end
   end
 
-  // bist_result is {refused, aborted, pass, done} and holds while its
-  // request is high.
+  // bist_result is {refused, pass, done} and holds while its request is high
   always_ff @(posedge clk) begin
     if (result_open) begin
-      if (abort_pending) begin
-        bist_result <= 4'b0100;
-      end else if (refuse_pending) begin
-        bist_result <= 4'b1000;
+      if (refuse_pending) begin
+        bist_result <= 3'b100;
       end else begin
-        bist_result <= {2'b00, end_pass, 1'b1};
+        bist_result <= {1'b0, end_pass, 1'b1};
       end
     end
   end
@@ -237,7 +248,8 @@ module srs_config_sync
     .open    (result_open),
     .ack     (bist_result_ack),
     .request (bist_result_request),
-    .idle    (result_idle)
+    .idle    (result_idle),
+    .done    ()
   );
 
 endmodule

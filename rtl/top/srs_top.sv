@@ -49,6 +49,7 @@ module srs_top
 
   logic rst_n_sync;
   logic presetn_sync;
+  logic rst_n_pclk;
 
   srs_reset_sync u_reset_sync_clk (
     .clk         (clk),
@@ -64,6 +65,14 @@ module srs_top
     .rst_n_sync  (presetn_sync)
   );
 
+  // rst_n as seen on pclk, for the power-up overlap and the BIST outcome
+  srs_reset_sync u_reset_sync_clk_pclk (
+    .clk         (pclk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (rst_n_pclk)
+  );
+
   // ==========================================================================
   // Configuration and BIST
   // ==========================================================================
@@ -74,11 +83,13 @@ module srs_top
   logic                   transfer_ack;
   logic                   bist_start_request;
   logic                   bist_start_ack;
+  logic                   bist_start_dropped;
   logic                   error_clear_request;
   logic                   error_clear_ack;
   logic                   bist_result_request;
-  logic [3:0]             bist_result;
+  logic [2:0]             bist_result;
   logic                   bist_result_ack;
+  logic                   bist_busy;
   logic                   clk_released;
   logic                   status_busy;
   logic [2:0]             status_errors;
@@ -107,6 +118,7 @@ module srs_top
   srs_apb_regs u_apb_regs (
     .pclk                (pclk),
     .presetn             (presetn_sync),
+    .clk_rst_n           (rst_n_pclk),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -121,11 +133,13 @@ module srs_top
     .transfer_ack        (transfer_ack),
     .bist_start_request  (bist_start_request),
     .bist_start_ack      (bist_start_ack),
+    .bist_start_dropped  (bist_start_dropped),
     .error_clear_request (error_clear_request),
     .error_clear_ack     (error_clear_ack),
     .bist_result_request (bist_result_request),
     .bist_result         (bist_result),
     .bist_result_ack     (bist_result_ack),
+    .bist_busy           (bist_busy),
     .clk_released        (clk_released),
     .cfg_loaded          (cfg_loaded),
     .status_busy         (status_busy),
@@ -141,11 +155,13 @@ module srs_top
     .transfer_ack        (transfer_ack),
     .bist_start_request  (bist_start_request),
     .bist_start_ack      (bist_start_ack),
+    .bist_start_dropped  (bist_start_dropped),
     .error_clear_request (error_clear_request),
     .error_clear_ack     (error_clear_ack),
     .bist_result_request (bist_result_request),
     .bist_result         (bist_result),
     .bist_result_ack     (bist_result_ack),
+    .bist_busy           (bist_busy),
     .clk_released        (clk_released),
     .status_busy         (status_busy),
     .status_errors       (status_errors),
