@@ -363,25 +363,30 @@ module srs_apb_regs
     end
   end
 
-  // A run counts as taken once its start handshake ends without dropped.
-  // From then on a rst_n seen here stops it: clk_rst_n is already released
-  // when the acknowledge of a start taken after an earlier rst_n arrives.
-  logic run_taken;
+  // A rst_n asserted after the start was written stops the run, whether it
+  // met the start or the run. Only its assertion counts: the release of an
+  // earlier rst_n reaches this side after the clk side, and a start written
+  // in that gap is taken and runs.
+  logic clk_rst_n_last;
+  logic clk_reset_began;
   logic run_reset;
 
-  assign run_reset = bist_running & run_taken & ~clk_rst_n;
+  always_ff @(posedge pclk) begin
+    clk_rst_n_last <= clk_rst_n;
+  end
+
+  assign clk_reset_began = clk_rst_n_last & ~clk_rst_n;
+  assign run_reset       = bist_running & clk_reset_began;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       bist_running <= 1'b0;
-      run_taken    <= 1'b0;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
       bist_refused <= 1'b0;
     end else if (start_write) begin
       bist_running <= 1'b1;
-      run_taken    <= 1'b0;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
@@ -391,14 +396,10 @@ module srs_apb_regs
       bist_aborted <= 1'b1;
     end else if (run_reset) begin
       bist_running <= 1'b0;
-      run_taken    <= 1'b0;
       bist_aborted <= 1'b1;
     end else if (result_new && (bist_running || run_orphaned)) begin
       bist_running <= 1'b0;
-      run_taken    <= 1'b0;
       {bist_refused, bist_pass, bist_done} <= result_held;
-    end else if (start_done && bist_running) begin
-      run_taken    <= 1'b1;
     end
   end
 
@@ -409,7 +410,7 @@ module srs_apb_regs
       run_orphaned <= 1'b0;
     end else if (!presetn) begin
       run_orphaned <= run_orphaned | bist_running;
-    end else if (start_write || result_new || !clk_rst_n) begin
+    end else if (start_write || result_new || clk_reset_began) begin
       run_orphaned <= 1'b0;
     end
   end

@@ -141,14 +141,15 @@ module srs_config_sync
   );
 
   // A start that met this side's reset is acknowledged with dropped set, and
-  // the pclk side reads it as aborted. The level is set a cycle ahead of the
-  // acknowledge and holds while it is high.
+  // the pclk side reads it as aborted. The level rises a cycle ahead of the
+  // acknowledge and falls only after it, so it never changes under a rising
+  // acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_start_dropped <= 1'b0;
     end else if (start_drop) begin
       bist_start_dropped <= 1'b1;
-    end else if (start_take) begin
+    end else if (!bist_start_ack) begin
       bist_start_dropped <= 1'b0;
     end
   end
