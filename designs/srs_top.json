@@ -71,7 +71,10 @@
       "+test=swaths",
       "+test=resets",
       "+test=framing",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_snapshot",
+      "+test=bist_after_reset",
+      "+test=bist_after_presetn"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,15 +17,18 @@ CASES      = ROOT / "tests" / "cases"
 CONFIG_WORDS = 32
 
 SEEDS = {
-    "workload": 101,
-    "idle":     102,
-    "half":     103,
-    "stalls":   104,
-    "edges":    105,
-    "swaths":   106,
-    "resets":   107,
-    "framing":  108,
-    "bist":     109,
+    "workload":           101,
+    "idle":               102,
+    "half":               103,
+    "stalls":             104,
+    "edges":              105,
+    "swaths":             106,
+    "resets":             107,
+    "framing":            108,
+    "bist":               109,
+    "reset_snapshot":     110,
+    "bist_after_reset":   111,
+    "bist_after_presetn": 112,
 }
 
 
@@ -119,8 +122,9 @@ def edge_image_narrow(rng, engines):
 class Burst:
     """Beats offered back to back and the configuration of any swath they open.
 
-    A burst with an alternative configuration is sent while a commit changes
-    the clk-domain copy, and its swath may use either configuration.
+    A burst with an alternative configuration is sent while a commit or a
+    reset may change the clk-domain copy, and its swath is checked against
+    both configurations.
     """
 
     def __init__(self, beats, config, alternative=None):
@@ -213,6 +217,19 @@ def build_run(name, engines, rng):
                   swath_burst(default, random_image(rng, 1024, 8))]
         return [default], bursts
 
+    # The default stream of the same pixels is the alternative, so that the
+    # bench can name a swath searched with the default table
+    if name == "reset_snapshot":
+        first = m.Config(1024, random_table(rng, engines))
+        second = m.Config(1024, random_table(rng, engines))
+        beats = m.swath_input(random_image(rng, 1024, 8))
+        bursts = [Burst(beats, first, default) for _ in range(4)]
+        bursts += [Burst(beats, second, default) for _ in range(4)]
+        return [first, second, default], bursts
+
+    if name in ("bist_after_reset", "bist_after_presetn"):
+        return [default], []
+
     raise ValueError(f"unknown run {name}")
 
 
@@ -293,7 +310,7 @@ def check_run(name, engines, configs, swaths, results):
             raise SystemExit("edges: no tie within a pass or none across passes decides a residual")
     defaults = m.default_config(engines)
     narrow_defaults = m.Config(512, defaults.offsets)
-    if name in ("swaths", "resets", "framing"):
+    if name in ("swaths", "resets", "framing", "reset_snapshot"):
         for swath in swaths:
             must_differ(name, engines, swath, configs + [defaults, narrow_defaults])
 
@@ -367,7 +384,7 @@ def write_run(name, engines, command, out):
             places.append(expect_places[place])
         if places[0][1:] != places[1][1:]:
             raise SystemExit(f"{name}: the two configurations of a burst frame it differently")
-        if burst.alternative != burst.config:
+        if burst.alternative.width != burst.config.width:
             must_not_mix(name, engines, burst)
         records.append((burst.config.width, *beat_places[key], *places[0],
                         configs.index(burst.config), places[1][0], configs.index(burst.alternative)))

@@ -761,6 +761,29 @@ module srs_tb;
     #(clk_drive);
   endtask
 
+  // rst_n is released a drive delay after the given clk edge of a pclk cycle,
+  // edge 1 being the first after the pclk rising edge. The driver reads
+  // rst_request after the edge, so setting it at the edge is free of races.
+  task automatic clk_release(input int release_edge, output real release_ns);
+    @(posedge pclk);
+    repeat (release_edge) @(posedge clk);
+    rst_request = 1'b1;
+    @(posedge rst_n);
+    release_ns = $realtime;
+  endtask
+
+  task automatic clk_reset_alone(input int cycles, input int release_edge, output real release_ns);
+    int pclk_edges;
+    pclk_edges = int'(2.0 * PCLK_HALF / clk_period);
+    @(posedge pclk);
+    repeat (((release_edge - cycles - 1) % pclk_edges + pclk_edges) % pclk_edges + 1) @(posedge clk);
+    rst_request = 1'b0;
+    repeat (cycles) @(posedge clk);
+    rst_request = 1'b1;
+    @(posedge rst_n);
+    release_ns = $realtime;
+  endtask
+
   task automatic check_engines(input bit report);
     logic [31:0] id;
     apb_read(ADDR_ID, id);
@@ -1314,6 +1337,210 @@ module srs_tb;
     finish_run();
   endtask
 
+  // The swath is checked against its committed table and the default table
+  // at once, so that a swath searched with the defaults is named as such.
+  task automatic send_committed_swath(input int index, input string when);
+    expect_index  = burst_expect_first[index];
+    expect_end    = expect_index + burst_expect_count[index];
+    choice_offset = burst_alt_first[index] - burst_expect_first[index];
+    choice_match  = 2'b11;
+    choice_on     = 1'b1;
+    send_burst(index, 1'b1);
+    wait_output(index);
+    choice_on = 1'b0;
+    if (choice_match == 2'b10)
+      error($sformatf("swath %0d %s: every residual is that of the default offset table, expected the committed table",
+                      index, when));
+    check_idle_status();
+  endtask
+
+  // Resets of one domain alone, close together but never overlapping
+  task automatic run_reset_snapshot();
+    int  lengths         [4];
+    int  release_edges   [4];
+    real spacings        [4];
+    int  commit_edges    [2];
+    real commit_spacings [2];
+    real release_ns;
+    int  waits;
+    int  index;
+
+    watchdog_ns = 60000.0;
+    power_up();
+    check_engines(1'b0);
+
+    // presetn shortly after the release of rst_n
+    lengths       = '{25, 25, 25, 60};
+    release_edges = '{4, 9, 2, 8};
+    spacings      = '{1.0, 5.0, 12.0, 20.0};
+    for (int n = 0; n < 4; n++) begin
+      stage = $sformatf("presetn %0.1f ns after rst_n", spacings[n]);
+      commit_config(burst_config[n]);
+      clk_reset_alone(lengths[n], release_edges[n], release_ns);
+      #(spacings[n]);
+      presetn = 1'b0;
+      #(6.0 * PCLK_HALF);
+      presetn = 1'b1;
+      send_committed_swath(n, $sformatf("after rst_n for %0d ns, released at %0.1f ns, and presetn %0.1f ns later",
+                                        lengths[n], release_ns, spacings[n]));
+    end
+
+    // COMMIT during rst_n, presetn just after the release, and a later rst_n
+    // that reloads the clk copy from the snapshot
+    commit_edges    = '{2, 7};
+    commit_spacings = '{0.5, 12.0};
+    for (int n = 0; n < 2; n++) begin
+      index = 4 + 2 * n;
+      stage = $sformatf("COMMIT during rst_n, presetn %0.1f ns after its release", commit_spacings[n]);
+      commit_config(burst_config[index]);
+      rst_request = 1'b0;
+      wait_cycles(2);
+      commit(waits);
+      if (waits != 0)
+        error($sformatf("COMMIT during rst_n took %0d wait states with no transfer open", waits));
+      apb_check(ADDR_STATUS, TRANSFER_OPEN, TRANSFER_OPEN);
+      clk_release(commit_edges[n], release_ns);
+      #(commit_spacings[n]);
+      presetn = 1'b0;
+      #(6.0 * PCLK_HALF);
+      presetn = 1'b1;
+      send_committed_swath(index, $sformatf("after a COMMIT during rst_n, released at %0.1f ns, and presetn %0.1f ns later",
+                                            release_ns, commit_spacings[n]));
+      clk_reset_alone(25, 5, release_ns);
+      send_committed_swath(index + 1, $sformatf("after a later rst_n alone, released at %0.1f ns", release_ns));
+    end
+    finish_run();
+  endtask
+
+  // A run takes about 2,600 cycles, so BIST_STATUS is watched for longer
+  localparam int BIST_WATCH = 3500;
+
+  // BIST starts in the first pclk cycles after rst_n alone
+  task automatic run_bist_after_reset();
+    watchdog_ns = 30000.0;
+    power_up();
+    check_engines(1'b0);
+    expect_end = expect_total;
+    bist_start_after_reset(8, 0);
+    bist_start_after_reset(9, 1);
+    check_idle_status();
+    finish_run();
+  endtask
+
+  // The setup cycle of the start begins at the first pclk edge after the
+  // release, or delay cycles later. A start that is taken as meeting the
+  // reset may end in ABORTED at once, with no run.
+  task automatic bist_start_after_reset(input int release_edge, input int delay);
+    logic [31:0] data;
+    logic [31:0] outcome;
+    logic        refused;
+    int          waits;
+    real         release_ns;
+    real         setup_ns;
+    longint      start_cycle;
+
+    stage = "BIST start after rst_n";
+    wait_status(DATAPATH_BUSY, 32'd0, 20, "the data path to go idle");
+    clk_reset_alone(30, release_edge, release_ns);
+    wait_pclk(1 + delay);
+    setup_ns    = $realtime;
+    start_cycle = cycle;
+    apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b1, data, refused, waits);
+    $display("note: rst_n released at %0.1f ns, BIST_CONTROL setup cycle from %0.1f ns", release_ns, setup_ns);
+    if (refused !== 1'b0 || waits != 0)
+      error($sformatf("BIST start %0.1f ns after rst_n release ended with apb_pslverr %0d after %0d wait states",
+                      setup_ns - release_ns, refused, waits));
+
+    // First outcome
+    do
+      apb_read(ADDR_BIST_STATUS, data);
+    while (data === BIST_RUNNING && cycle < start_cycle + BIST_WATCH);
+    outcome = data;
+    $display("note: BIST_STATUS reads %08h %0.1f ns after the setup cycle", outcome, $realtime - setup_ns);
+    wait_status(CONFIG_LOADED, CONFIG_LOADED, 40, "the copy after rst_n");
+    if (outcome === BIST_RUNNING)
+      error($sformatf("BIST_STATUS still reads RUNNING %0d cycles after a start", BIST_WATCH));
+    else if (outcome !== (BIST_DONE | BIST_PASS) && outcome !== BIST_ABORTED)
+      error($sformatf("BIST_STATUS reads %08h after a start %0.1f ns after rst_n release, expected RUNNING, then 00000006 or 00000008",
+                      outcome, setup_ns - release_ns));
+    else if (s_axis_pix_tready !== 1'b1)
+      error($sformatf("BIST_STATUS reads %08h at %0.1f ns while a run holds s_axis_pix_tready low, expected RUNNING until the run ends",
+                      outcome, $realtime));
+
+    // The outcome holds
+    while (cycle < start_cycle + BIST_WATCH) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      if (data !== outcome) begin
+        error($sformatf("BIST_STATUS changed from %08h to %08h at %0.1f ns without a new start", outcome, data,
+                        $realtime));
+        outcome = data;
+      end
+    end
+  endtask
+
+  // BIST starts after presetn alone in mid-run
+  task automatic run_bist_after_presetn();
+    watchdog_ns = 30000.0;
+    power_up();
+    check_engines(1'b0);
+    expect_end = expect_total;
+    bist_start_after_presetn(300, 1'b0);
+    bist_start_after_presetn(1800, 1'b1);
+    check_idle_status();
+    finish_run();
+  endtask
+
+  // The start is written either after a read of BIST_STATUS or as the first
+  // access after the release
+  task automatic bist_start_after_presetn(input int cycles, input bit at_once);
+    logic [31:0] data;
+    logic [31:0] shown;
+    logic        refused;
+    int          waits;
+    longint      start_cycle;
+
+    stage = $sformatf("BIST start after presetn %0d cycles into a run", cycles);
+    wait_status(DATAPATH_BUSY, 32'd0, 20, "the data path to go idle");
+    apb_write(ADDR_BIST_CONTROL, 32'd1);
+    start_cycle = cycle;
+    wait (cycle >= start_cycle + cycles);
+    #(clk_drive);
+    if (s_axis_pix_tready !== 1'b0)
+      error($sformatf("s_axis_pix_tready high %0d cycles after a BIST start", cycles));
+
+    presetn = 1'b0;
+    wait_pclk(3);
+    presetn = 1'b1;
+    if (at_once) begin
+      apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b1, data, refused, waits);
+    end else begin
+      first_access(ADDR_BIST_STATUS, data);
+      if (data !== 32'd0)
+        error($sformatf("BIST_STATUS reads %08h after presetn in mid-run, expected 00000000", data));
+      apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b0, data, refused, waits);
+    end
+    if (refused !== 1'b1)
+      error($sformatf("BIST start after presetn %0d cycles into a run ended without apb_pslverr, expected apb_pslverr with the run in flight",
+                      cycles));
+
+    // Only the result of the run in flight
+    shown = 32'd0;
+    while (shown !== (BIST_DONE | BIST_PASS) && cycle < start_cycle + BIST_WATCH) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      if (data !== shown && data !== (BIST_DONE | BIST_PASS))
+        error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a start refused during a run, expected 00000000 until the run ends, then 00000006",
+                        data, $realtime));
+      shown = data;
+    end
+    if (shown !== (BIST_DONE | BIST_PASS))
+      error($sformatf("BIST_STATUS reads %08h %0d cycles after the start, expected 00000006", shown, BIST_WATCH));
+
+    // No second run
+    require_ready = 1'b1;
+    wait_cycles(300);
+    require_ready = 1'b0;
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -1327,16 +1554,19 @@ module srs_tb;
     load_vectors();
 
     case (test_name)
-      "workload": run_workload();
-      "idle":     run_idle();
-      "half":     run_half();
-      "stalls":   run_stalls();
-      "edges":    run_edges();
-      "swaths":   run_swaths();
-      "resets":   run_resets();
-      "framing":  run_framing();
-      "bist":     run_bist();
-      default:    fatal($sformatf("unknown test %s", test_name));
+      "workload":           run_workload();
+      "idle":               run_idle();
+      "half":               run_half();
+      "stalls":             run_stalls();
+      "edges":              run_edges();
+      "swaths":             run_swaths();
+      "resets":             run_resets();
+      "framing":            run_framing();
+      "bist":               run_bist();
+      "reset_snapshot":     run_reset_snapshot();
+      "bist_after_reset":   run_bist_after_reset();
+      "bist_after_presetn": run_bist_after_presetn();
+      default:              fatal($sformatf("unknown test %s", test_name));
     endcase
   end
 
