@@ -1528,7 +1528,7 @@ module srs_tb;
     while (shown !== (BIST_DONE | BIST_PASS) && cycle < start_cycle + BIST_WATCH) begin
       apb_read(ADDR_BIST_STATUS, data);
       if (data !== shown && data !== (BIST_DONE | BIST_PASS))
-        error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a start refused during a run, expected 00000000 until the run ends, then 00000006",
+        error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a start written during a run, expected 00000000 until the run ends, then 00000006",
                         data, $realtime));
       shown = data;
     end
