@@ -356,8 +356,11 @@ outcome given below.
 
 ``rst_n`` reaches ``s_axis_pix_tready`` and ``m_axis_res_tvalid`` without a
 clock edge (the Liberty views have combinational arcs from ``rst_n`` to
-both), so both outputs fall as soon as ``rst_n`` is asserted. Every other
-case is listed in the interface document (section 5).
+both), so both outputs fall as soon as ``rst_n`` is asserted. When the pixel
+source and the detector stay out of reset, ``rst_n`` must be asserted from a
+register on ``clk``, so that the chip's timing covers these arcs. Otherwise
+they must be reset with it. Every other case is listed in the interface
+document (section 5).
 
 6. Test
 =======

@@ -91,11 +91,13 @@ rows. Rows are sent from swath row 0 to row H-1, and beat k of a row carries
 columns 4k to 4k+3, column 4k+i in bits 8i+7 to 8i. ``tuser`` is set on a
 swath's first beat and ``tlast`` on its last beat.
 
-``s_axis_pix_tready`` is low while any of the following holds.
+``s_axis_pix_tready`` is low while any of the following holds, and high
+otherwise.
 
 * ``rst_n`` is asserted, and after its release until the clk-domain copy of
   the configuration has been loaded (up to about 40 cycles).
-* A BIST run is in progress.
+* A BIST start or run is in progress, from the cycle the start reaches the
+  clk side (specification, section 7.2).
 * No swath is open and both swath queue entries are in use.
 * The next beat would begin block row b and the search of block row b-3 has
   not issued its last read.
@@ -104,16 +106,16 @@ Framing errors are recovered as follows. Each sets a sticky flag in STATUS.
 
 .. table:: Framing errors
 
-   ==========================================  ================================  ==========
-   Case                                        Outcome                           Flag
-   ==========================================  ================================  ==========
-   beat without ``tuser`` while no swath is    beat accepted and discarded       DROP
-   open
-   ``tuser`` while a swath is open             ``tuser`` ignored, the beat is    USER_ERR
-                                               data of the open swath
-   ``tlast`` on a beat that is not the last    ``tlast`` ignored, the swath      LAST_ERR
-   beat of a block row                         goes on
-   ==========================================  ================================  ==========
+   =================================================  ================================  ==========
+   Case                                               Outcome                           Flag
+   =================================================  ================================  ==========
+   beat without ``tuser`` while no swath is open      beat accepted and discarded,      DROP alone
+                                                      with its ``tlast``
+   ``tuser`` while a swath is open                    ``tuser`` ignored, the beat is    USER_ERR
+                                                      data of the open swath
+   ``tlast`` on a beat that does not end a block row  ``tlast`` ignored, the swath      LAST_ERR
+                                                      goes on
+   =================================================  ================================  ==========
 
 A swath without ``tlast`` goes on without limit. Its last block row is
 searched when ``tlast`` arrives.
@@ -126,10 +128,10 @@ every accepted block row gives one residual. ``m_axis_res_tdata``,
 ``tuser`` and ``tlast`` hold while ``m_axis_res_tvalid`` is high and
 ``m_axis_res_tready`` is low. Back-pressure of any length stalls the search
 without loss. ``m_axis_res_tready`` is registered at the port and has no
-combinational path to an output. When the collector holds a further beat, it
-is offered in the cycle after each transfer, so the stream runs at one beat
-per cycle while ``m_axis_res_tready`` is high. ``m_axis_res_tvalid`` is low
-while ``rst_n`` is asserted.
+combinational path to an output. Beats that the collector already holds
+leave one per cycle while ``m_axis_res_tready`` is high. While its output
+buffer refills from the tiles, the stream carries eight beats in every eleven
+cycles. ``m_axis_res_tvalid`` is low while ``rst_n`` is asserted.
 ``m_axis_res_tuser`` and ``m_axis_res_tlast`` are 0 from the first ``clk``
 edge of a ``rst_n`` reset until the first beat is offered, so that no control
 output of the stream is unknown after reset.
@@ -178,7 +180,9 @@ registers lie at 0x100 to 0x154.
    Bit    Field           Meaning
    =====  ==============  ==================================================
    0      TRANSFER_OPEN   a configuration transfer is open
-   1      CONFIG_LOADED   the clk-domain copy is loaded (synchronized)
+   1      CONFIG_LOADED   the clk-domain copy has been loaded since the last
+                          ``rst_n`` and stays 1 through a COMMIT's transfer
+                          (synchronized)
    2      DATAPATH_BUSY   a swath is open or queued, or residuals are pending
    8      DROP            framing error, see section 3.1
    9      USER_ERR        framing error
@@ -186,11 +190,12 @@ registers lie at 0x100 to 0x154.
    =====  ==============  ==================================================
 
 Bits 1, 2 and 8 to 10 are synchronized from the clk domain and lag it by up to
-three ``pclk`` cycles. An ERROR_CLEAR is seen in STATUS within six ``pclk``
+three ``pclk`` cycles. DROP, USER_ERR and LAST_ERR are cleared by ``rst_n`` and
+kept through ``presetn``. An ERROR_CLEAR is seen in STATUS within six ``pclk``
 cycles, or within ten when it follows the previous ERROR_CLEAR by less than
-eight. A flag raised while a clear is on its way may be cleared with it, and a
-flag raised more than six ``pclk`` cycles after the ERROR_CLEAR access has
-completed is kept.
+eight. A flag raised while a clear is on its way may be cleared with it. A flag
+raised more than six ``pclk`` cycles after the ERROR_CLEAR access has completed
+is kept, also when that clear follows the previous one by less than eight.
 
 .. table:: BIST_STATUS fields
 

@@ -142,6 +142,9 @@ The cycle budget of one group follows from the pipeline of section 5.
    Group with writes                             156         8P + 28
    ============================================  ==========  =========
 
+A group of a 512-pixel swath takes the same 8P + 24 cycles and two segment
+writes, for 256 pixels.
+
 The requirement is 512/E + 32 cycles a group, 160 at E = 4. A group of
 8P + 24 cycles meets it at E = 3, 4 and 5 (90, 152 and 128 against 202.7, 160
 and 134.4). The throughput goal counts the segment writes, so the block must
@@ -205,9 +208,11 @@ tile or bank is reset too.
 
 At power-up both resets must be asserted together for at least four ``pclk``
 cycles. During that overlap the configuration snapshot loads its defaults,
-as it does in any later overlap of the same length. A reset of one domain
-alone leaves the snapshot unchanged. The outcome of a reset of one domain
-alone is given in the interface document.
+as it does in any later overlap of the same length. Resets that do not
+overlap at the ports are each a reset of one domain alone, which leaves the
+snapshot unchanged. An overlap shorter than four ``pclk`` cycles either loads
+the defaults, as a longer one does, or leaves the snapshot unchanged. The
+outcome of a reset of one domain alone is given in the interface document.
 
 4.3 Modes
 ---------
@@ -474,9 +479,10 @@ transfer is open.
 ---------------
 
 At each swath's first beat the ingest takes the clk-domain copy into a
-two-entry swath queue. An entry is freed when the collector has sent the
-swath's last residual beat. A swath's first beat is not accepted while both
-entries are in use.
+two-entry swath queue. An entry is freed one cycle after the port transfers
+the swath's last residual beat, and a first beat that waits for it can be
+accepted from the second ``clk`` edge after that transfer. A swath's first
+beat is not accepted while both entries are in use.
 
 6.3 Transfer handshake
 ----------------------
@@ -536,7 +542,9 @@ of the tree follow each other and shift paths see little skew.
 
 ``srs_bist`` runs March C- on all 16 banks at once at full clock rate, with
 all-zero and all-one words. It is started and read over APB (interface
-document, section 4). A run takes about 2,600 cycles.
+document, section 4). A run started on an idle data path holds
+``s_axis_pix_tready`` low for 2,574 ``clk`` cycles, of which 2,560 are the
+March operations, ten at each of the 256 addresses.
 
 A start holds ``s_axis_pix_tready`` low from the cycle it reaches the clk
 side, and the clk side checks the data path four cycles later, so that a
