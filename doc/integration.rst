@@ -337,7 +337,8 @@ cycles. The overlap loads the default configuration into the registers and
 their snapshot, and the ``clk`` domain takes its copy after the release.
 ``s_axis_pix_tready`` stays low until that copy is loaded (interface
 document, section 3.1). Either reset may later be asserted alone, with the
-outcome given below.
+outcome given below. Resets that do not overlap at the ports count as alone
+(specification, section 4.2).
 
 .. table:: A reset of one domain alone
 
@@ -351,7 +352,8 @@ outcome given below.
                ``clk`` domain takes a new copy after the release
    presetn     the visible registers return to their defaults; the data path
                goes on with its copy; a transfer in flight completes, and so
-               does a BIST run, whose result is shown when it ends
+               does a BIST run, whose result is shown when it ends and which
+               refuses a new start until then
    ==========  ===============================================================
 
 ``rst_n`` reaches ``s_axis_pix_tready`` and ``m_axis_res_tvalid`` without a
@@ -431,11 +433,14 @@ A run is used as follows.
 
 1. Stop the pixel input and wait for STATUS bit 2 to read 0.
 2. Write 1 to BIST_CONTROL. The write ends with ``apb_pslverr`` when the
-   data path is busy or a run or start is in flight, and nothing starts.
+   data path is busy or a run or start is in flight, and nothing starts. A
+   run that ``presetn`` met stays in flight until its result has been handed
+   over.
 3. Poll BIST_STATUS until RUNNING reads 0.
 4. DONE and PASS together mean that no bank failed. DONE alone means that at
-   least one bank failed. ABORTED means that ``rst_n`` stopped the run, and
-   REFUSED that the ``clk`` side found the data path busy and did not start.
+   least one bank failed. ABORTED means that ``rst_n`` met the start or
+   stopped the run, and REFUSED that the ``clk`` side found the data path
+   busy and did not start.
 
 The result does not say which bank failed. ``s_axis_pix_tready`` is low
 during a run, and the banks' earlier contents are lost.

@@ -205,13 +205,17 @@ is kept, also when that clear follows the previous one by less than eight.
    0      RUNNING   a start was accepted and its run has not ended
    1      DONE      the last run has ended
    2      PASS      with DONE, no bank failed
-   3      ABORTED   the last run was stopped by ``rst_n``
+   3      ABORTED   the last start met a reset of the clk domain, or its
+                    run was stopped by ``rst_n``
    4      REFUSED   the last start found the data path busy on the clk side
    =====  ========  ========================================================
 
 An accepted start sets RUNNING and clears bits 1 to 4. A run stopped by
-``rst_n`` ends with ABORTED alone, and a refused start with REFUSED alone. A
-``rst_n`` reset while no run is open leaves BIST_STATUS unchanged.
+``rst_n`` ends with ABORTED alone, and so does a start whose request meets a
+reset of the clk domain, which starts no run. A refused start ends with
+REFUSED alone. An outcome, once shown, stays until the next start or
+``presetn``, and a ``rst_n`` reset while no run is open leaves BIST_STATUS
+unchanged.
 
 4.2 Defaults
 ------------
@@ -237,44 +241,49 @@ resource.
 
 .. table:: Outcomes
 
-   ===============================================  =========================================================
-   Case                                             Outcome
-   ===============================================  =========================================================
-   COMMIT while a transfer is open                  ``apb_pready`` stays low until the transfer closes, then
-                                                    the commit is taken
-   COMMIT in the cycle of a swath's first beat      the swath uses the configuration that was in the clk copy
-                                                    before the transfer, or the new one, never a mix
-   write to CONTROL or OFFSET while a swath runs    visible register changes, the swath is unaffected
-   OFFSET write with DY or DX out of range          ``apb_pslverr``, register unchanged
-   BIST start while DATAPATH_BUSY reads 1           ``apb_pslverr``, no run
-   BIST start while a run or start is in flight     ``apb_pslverr``, no run
-   BIST start that the clk side finds busy          no run, REFUSED set, RUNNING cleared
-   pixel beat during a BIST run                     not accepted (``s_axis_pix_tready`` low)
-   ``rst_n`` alone during traffic                   swath in flight and queue dropped, residuals not yet sent
-                                                    are lost, ``s_axis_pix_tready`` and ``m_axis_res_tvalid``
-                                                    low; APB registers and snapshot kept; a new transfer of
-                                                    the snapshot follows the release
-   first cycle after ``rst_n`` release              ``s_axis_pix_tready`` low until the copy is loaded; a beat
-                                                    offered then waits
-   ``rst_n`` alone during a BIST run                run stopped, BIST_STATUS reads ABORTED, banks undefined
-   ``presetn`` alone during traffic                 visible registers return to their defaults; the data path
-                                                    goes on with its copy; a transfer in flight completes
-   ``presetn`` in the cycle of a swath's first      the swath uses the clk copy, which ``presetn`` does not
-   beat                                             touch
-   first APB access after ``presetn`` release       taken normally, with up to three wait states while
-                                                    the pclk reset synchronizer releases; registers read
-                                                    their defaults
-   ``presetn`` alone during a BIST run              the run completes; RUNNING reads 0, and DONE and PASS
-                                                    show the result when it ends
-   ERROR_CLEAR while a framing error is flagged     a flag raised while the clear is on its way may be
-                                                    cleared with it; one raised more than six ``pclk``
-                                                    cycles after the access is kept (section 4.1)
-   COMMIT while ``rst_n`` is asserted               the first COMMIT is taken and its transfer stays open
-                                                    until ``rst_n`` is released; a further COMMIT waits
-                                                    with ``apb_pready`` low until then
-   BIST start while ``rst_n`` is asserted           accepted, RUNNING reads 1; no run starts, and
-                                                    BIST_STATUS reads ABORTED once ``rst_n`` is released
-   ``rst_n`` and ``presetn`` together for at least  as at power-up: the visible registers, the snapshot and,
-   four ``pclk`` cycles                             after the release, the clk copy take their defaults; a
-                                                    BIST run stops, and BIST_STATUS reads 0
-   ===============================================  =========================================================
+   ========================================================  ==========================================================
+   Case                                                      Outcome
+   ========================================================  ==========================================================
+   COMMIT while a transfer is open                           ``apb_pready`` stays low until the transfer closes, then
+                                                             the commit is taken
+   COMMIT in the cycle of a swath's first beat               the swath uses the configuration that was in the clk copy
+                                                             before the transfer, or the new one, never a mix
+   write to CONTROL or OFFSET while a swath runs             visible register changes, the swath is unaffected
+   OFFSET write with DY or DX out of range                   ``apb_pslverr``, register unchanged
+   BIST start while DATAPATH_BUSY reads 1                    ``apb_pslverr``, no run
+   BIST start while a run or start is in flight              ``apb_pslverr``, no run
+   BIST start that the clk side finds busy                   no run, REFUSED set, RUNNING cleared
+   pixel beat during a BIST run                              not accepted (``s_axis_pix_tready`` low)
+   ``rst_n`` alone during traffic                            swath in flight and queue dropped, residuals not yet sent
+                                                             are lost, ``s_axis_pix_tready`` and ``m_axis_res_tvalid``
+                                                             low; APB registers and snapshot kept; a new transfer of
+                                                             the snapshot follows the release
+   first cycle after ``rst_n`` release                       ``s_axis_pix_tready`` low until the copy is loaded; a beat
+                                                             offered then waits
+   ``rst_n`` alone during a BIST run                         run stopped, BIST_STATUS reads ABORTED, banks undefined
+   ``presetn`` alone during traffic                          visible registers return to their defaults; the data path
+                                                             goes on with its copy; a transfer in flight completes
+   ``presetn`` in the cycle of a swath's first beat          the swath uses the clk copy, which ``presetn`` does not
+                                                             touch
+   first APB access after ``presetn`` release                taken normally, with up to three wait states while
+                                                             the pclk reset synchronizer releases; registers read
+                                                             their defaults
+   ``presetn`` alone during a BIST run                       the run completes; RUNNING reads 0, and DONE and PASS
+                                                             show the result when it ends
+   BIST start after ``presetn`` during a run                 ``apb_pslverr`` until the run's result has been handed
+                                                             over to the pclk side, no run
+   ``rst_n`` during a run that ``presetn`` met               run stopped, BIST_STATUS stays 0
+   ERROR_CLEAR while a framing error is flagged              a flag raised while the clear is on its way may be
+                                                             cleared with it; one raised more than six ``pclk``
+                                                             cycles after the access is kept (section 4.1)
+   COMMIT while ``rst_n`` is asserted                        the first COMMIT is taken and its transfer stays open
+                                                             until ``rst_n`` is released; a further COMMIT waits
+                                                             with ``apb_pready`` low until then
+   BIST start while ``rst_n`` is asserted                    accepted, RUNNING reads 1; no run starts, and
+                                                             BIST_STATUS reads ABORTED once ``rst_n`` is released
+   BIST start just after ``rst_n`` release                   the run goes ahead, or, if the start's request met the
+                                                             reset, no run starts and BIST_STATUS reads ABORTED
+   both resets together for four ``pclk`` cycles or more     as at power-up: the visible registers, the snapshot and,
+                                                             after the release, the clk copy take their defaults; a
+                                                             BIST run stops, and BIST_STATUS reads 0
+   ========================================================  ==========================================================

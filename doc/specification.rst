@@ -198,7 +198,9 @@ qualifier of held data (section 6.3).
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
 asserted asynchronously and released through a reset synchronizer
-(``srs_reset_sync``) in its own domain. Registers reset synchronously from the
+(``srs_reset_sync``) in its own domain. ``rst_n`` also enters the pclk domain
+through a reset synchronizer of its own, for the snapshot and the BIST
+outcome (sections 6.1 and 6.3). Registers reset synchronously from the
 synchronizer's output, because the kit's scan flop has no asynchronous reset.
 Both clocks must run while their reset is asserted.
 
@@ -207,10 +209,13 @@ Every clock gate is forced on while that reset is asserted, so that a gated
 tile or bank is reset too.
 
 At power-up both resets must be asserted together for at least four ``pclk``
-cycles. During that overlap the configuration snapshot loads its defaults,
-as it does in any later overlap of the same length. Resets that do not
-overlap at the ports are each a reset of one domain alone, which leaves the
-snapshot unchanged. An overlap shorter than four ``pclk`` cycles either loads
+cycles. The configuration snapshot loads its defaults (the default offset
+table and a width of 1,024) at the third consecutive ``pclk`` edge at which
+both synchronized resets are asserted, and only while the transfer handshake
+is idle (section 6.3). An overlap of four ``pclk`` cycles or more, at
+power-up or later, always loads the defaults. Resets that do not overlap at
+the ports are each a reset of one domain alone, which leaves the snapshot
+unchanged. An overlap shorter than four ``pclk`` cycles either loads
 the defaults, as a longer one does, or leaves the snapshot unchanged. The
 outcome of a reset of one domain alone is given in the interface document.
 
@@ -471,9 +476,11 @@ previous swath's rows have been taken.
 APB writes land in the visible registers in the pclk domain. A commit copies
 them into a snapshot and starts a transfer of the snapshot into the clk-domain
 copy. The clk domain asks for a transfer after its own reset, without a
-commit. The snapshot is not changed by ``presetn``, so a transfer in flight
-always reads stable data. A commit waits, with ``apb_pready`` low, while a
-transfer is open.
+commit. The snapshot changes only while the transfer handshake is idle, at a
+commit or when both resets load its defaults (section 4.2), so a transfer in
+flight always reads stable data. A commit is not taken while ``presetn`` is
+asserted, and ``presetn`` alone never changes the snapshot. A commit waits,
+with ``apb_pready`` low, while a transfer is open.
 
 6.2 Swath queue
 ---------------
@@ -498,18 +505,38 @@ The configuration transfer, the BIST start and the error clear use this
 handshake. The snapshot, and the BIST result on the way back, are held stable
 while their qualifier is asserted.
 
-When the clk side leaves its reset while a request from pclk is high, it
-acknowledges that request without acting on it. The configuration transfer is
-the exception, because the clk side wants the snapshot after its reset anyway
-and takes an open transfer at once. The synchronizers of the handshake levels
-are not reset, so that each side still sees the other's level through its own
+The clk side acts on a request that it first sees after its reset has
+ended. A request that is already high when the clk side leaves its reset is
+acknowledged without being acted on. The configuration transfer is the
+exception, because the clk side wants the snapshot after its reset anyway and
+takes an open transfer at once. The synchronizers of the handshake levels are
+not reset, so that each side still sees the other's level through its own
 reset.
 
+A BIST start that is acknowledged without being taken carries a dropped
+level with its acknowledge. The level is set one ``clk`` cycle ahead of the
+acknowledge and synchronized on ``pclk``, and the pclk side then shows
+ABORTED for that start, with no run. Once the start handshake has ended with
+the start taken, the pclk side watches its own synchronized copy of
+``rst_n`` (section 4.2). If ``rst_n`` is asserted while that run is open, the
+pclk side ends the run with ABORTED, and the reset stops the run on the clk
+side. A reset that ended before the start was taken is not mistaken for one
+during the run, because the clk side acknowledges a start only after its own
+reset synchronizer has released, and the pclk copy of ``rst_n`` shows that
+release no later than the acknowledge.
+
 The BIST result returns to pclk with a handshake of its own in the other
-direction. The pclk side takes a result that is still offered after
-``presetn``, so a run that outlives that reset shows its outcome. Every reset
-of the clk domain offers an abort on this channel, and the pclk side takes it
-only while it has a run open.
+direction. It carries only the outcome of a start that the clk side took (DONE
+with or without PASS, or REFUSED), and a reset of the clk domain offers
+nothing on it. The result data change only when a result is opened, which
+follows a start taken after any reset. A level of the clk side's BIST
+activity, high while a start waits for its check of the data path, a run is in
+progress or a result has not been handed over, crosses to pclk through a
+synchronizer, and a BIST start is refused with ``apb_pslverr`` while it is
+high. The pclk side keeps a note through ``presetn`` that its run is still in
+flight, and takes a result only for its open run or for a run so noted. A run
+that outlives ``presetn`` therefore shows its outcome, and a run that
+``rst_n`` stops after ``presetn`` leaves BIST_STATUS at 0.
 
 7. Test
 =======
