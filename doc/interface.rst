@@ -91,11 +91,13 @@ rows. Rows are sent from swath row 0 to row H-1, and beat k of a row carries
 columns 4k to 4k+3, column 4k+i in bits 8i+7 to 8i. ``tuser`` is set on a
 swath's first beat and ``tlast`` on its last beat.
 
-``s_axis_pix_tready`` is low while any of the following holds.
+``s_axis_pix_tready`` is low while any of the following holds, and high
+otherwise.
 
 * ``rst_n`` is asserted, and after its release until the clk-domain copy of
   the configuration has been loaded (up to about 40 cycles).
-* A BIST run is in progress.
+* A BIST start or run is in progress, from the cycle the start reaches the
+  clk side (specification, section 7.2).
 * No swath is open and both swath queue entries are in use.
 * The next beat would begin block row b and the search of block row b-3 has
   not issued its last read.
@@ -104,16 +106,16 @@ Framing errors are recovered as follows. Each sets a sticky flag in STATUS.
 
 .. table:: Framing errors
 
-   ==========================================  ================================  ==========
-   Case                                        Outcome                           Flag
-   ==========================================  ================================  ==========
-   beat without ``tuser`` while no swath is    beat accepted and discarded       DROP
-   open
-   ``tuser`` while a swath is open             ``tuser`` ignored, the beat is    USER_ERR
-                                               data of the open swath
-   ``tlast`` on a beat that is not the last    ``tlast`` ignored, the swath      LAST_ERR
-   beat of a block row                         goes on
-   ==========================================  ================================  ==========
+   =================================================  ================================  ==========
+   Case                                               Outcome                           Flag
+   =================================================  ================================  ==========
+   beat without ``tuser`` while no swath is open      beat accepted and discarded,      DROP alone
+                                                      with its ``tlast``
+   ``tuser`` while a swath is open                    ``tuser`` ignored, the beat is    USER_ERR
+                                                      data of the open swath
+   ``tlast`` on a beat that does not end a block row  ``tlast`` ignored, the swath      LAST_ERR
+                                                      goes on
+   =================================================  ================================  ==========
 
 A swath without ``tlast`` goes on without limit. Its last block row is
 searched when ``tlast`` arrives.
@@ -126,10 +128,10 @@ every accepted block row gives one residual. ``m_axis_res_tdata``,
 ``tuser`` and ``tlast`` hold while ``m_axis_res_tvalid`` is high and
 ``m_axis_res_tready`` is low. Back-pressure of any length stalls the search
 without loss. ``m_axis_res_tready`` is registered at the port and has no
-combinational path to an output. When the collector holds a further beat, it
-is offered in the cycle after each transfer, so the stream runs at one beat
-per cycle while ``m_axis_res_tready`` is high. ``m_axis_res_tvalid`` is low
-while ``rst_n`` is asserted.
+combinational path to an output. Beats that the collector already holds
+leave one per cycle while ``m_axis_res_tready`` is high. While its output
+buffer refills from the tiles, the stream carries eight beats in every eleven
+cycles. ``m_axis_res_tvalid`` is low while ``rst_n`` is asserted.
 ``m_axis_res_tuser`` and ``m_axis_res_tlast`` are 0 from the first ``clk``
 edge of a ``rst_n`` reset until the first beat is offered, so that no control
 output of the stream is unknown after reset.
@@ -178,7 +180,9 @@ registers lie at 0x100 to 0x154.
    Bit    Field           Meaning
    =====  ==============  ==================================================
    0      TRANSFER_OPEN   a configuration transfer is open
-   1      CONFIG_LOADED   the clk-domain copy is loaded (synchronized)
+   1      CONFIG_LOADED   the clk-domain copy has been loaded since the last
+                          ``rst_n`` and stays 1 through a COMMIT's transfer
+                          (synchronized)
    2      DATAPATH_BUSY   a swath is open or queued, or residuals are pending
    8      DROP            framing error, see section 3.1
    9      USER_ERR        framing error
@@ -186,11 +190,12 @@ registers lie at 0x100 to 0x154.
    =====  ==============  ==================================================
 
 Bits 1, 2 and 8 to 10 are synchronized from the clk domain and lag it by up to
-three ``pclk`` cycles. An ERROR_CLEAR is seen in STATUS within six ``pclk``
+three ``pclk`` cycles. DROP, USER_ERR and LAST_ERR are cleared by ``rst_n`` and
+kept through ``presetn``. An ERROR_CLEAR is seen in STATUS within six ``pclk``
 cycles, or within ten when it follows the previous ERROR_CLEAR by less than
-eight. A flag raised while a clear is on its way may be cleared with it, and a
-flag raised more than six ``pclk`` cycles after the ERROR_CLEAR access has
-completed is kept.
+eight. A flag raised while a clear is on its way may be cleared with it. A flag
+raised more than six ``pclk`` cycles after the ERROR_CLEAR access has completed
+is kept, also when that clear follows the previous one by less than eight.
 
 .. table:: BIST_STATUS fields
 
@@ -200,13 +205,17 @@ completed is kept.
    0      RUNNING   a start was accepted and its run has not ended
    1      DONE      the last run has ended
    2      PASS      with DONE, no bank failed
-   3      ABORTED   the last run was stopped by ``rst_n``
+   3      ABORTED   the last start met a reset of the clk domain, or its
+                    run was stopped by ``rst_n``
    4      REFUSED   the last start found the data path busy on the clk side
    =====  ========  ========================================================
 
 An accepted start sets RUNNING and clears bits 1 to 4. A run stopped by
-``rst_n`` ends with ABORTED alone, and a refused start with REFUSED alone. A
-``rst_n`` reset while no run is open leaves BIST_STATUS unchanged.
+``rst_n`` ends with ABORTED alone, and so does a start whose request meets a
+reset of the clk domain, which starts no run. A refused start ends with
+REFUSED alone. An outcome, once shown, stays until the next start or
+``presetn``, and a ``rst_n`` reset while no run is open leaves BIST_STATUS
+unchanged.
 
 4.2 Defaults
 ------------
@@ -232,44 +241,49 @@ resource.
 
 .. table:: Outcomes
 
-   ===============================================  =========================================================
-   Case                                             Outcome
-   ===============================================  =========================================================
-   COMMIT while a transfer is open                  ``apb_pready`` stays low until the transfer closes, then
-                                                    the commit is taken
-   COMMIT in the cycle of a swath's first beat      the swath uses the configuration that was in the clk copy
-                                                    before the transfer, or the new one, never a mix
-   write to CONTROL or OFFSET while a swath runs    visible register changes, the swath is unaffected
-   OFFSET write with DY or DX out of range          ``apb_pslverr``, register unchanged
-   BIST start while DATAPATH_BUSY reads 1           ``apb_pslverr``, no run
-   BIST start while a run or start is in flight     ``apb_pslverr``, no run
-   BIST start that the clk side finds busy          no run, REFUSED set, RUNNING cleared
-   pixel beat during a BIST run                     not accepted (``s_axis_pix_tready`` low)
-   ``rst_n`` alone during traffic                   swath in flight and queue dropped, residuals not yet sent
-                                                    are lost, ``s_axis_pix_tready`` and ``m_axis_res_tvalid``
-                                                    low; APB registers and snapshot kept; a new transfer of
-                                                    the snapshot follows the release
-   first cycle after ``rst_n`` release              ``s_axis_pix_tready`` low until the copy is loaded; a beat
-                                                    offered then waits
-   ``rst_n`` alone during a BIST run                run stopped, BIST_STATUS reads ABORTED, banks undefined
-   ``presetn`` alone during traffic                 visible registers return to their defaults; the data path
-                                                    goes on with its copy; a transfer in flight completes
-   ``presetn`` in the cycle of a swath's first      the swath uses the clk copy, which ``presetn`` does not
-   beat                                             touch
-   first APB access after ``presetn`` release       taken normally, with up to three wait states while
-                                                    the pclk reset synchronizer releases; registers read
-                                                    their defaults
-   ``presetn`` alone during a BIST run              the run completes; RUNNING reads 0, and DONE and PASS
-                                                    show the result when it ends
-   ERROR_CLEAR while a framing error is flagged     a flag raised while the clear is on its way may be
-                                                    cleared with it; one raised more than six ``pclk``
-                                                    cycles after the access is kept (section 4.1)
-   COMMIT while ``rst_n`` is asserted               the first COMMIT is taken and its transfer stays open
-                                                    until ``rst_n`` is released; a further COMMIT waits
-                                                    with ``apb_pready`` low until then
-   BIST start while ``rst_n`` is asserted           accepted, RUNNING reads 1; no run starts, and
-                                                    BIST_STATUS reads ABORTED once ``rst_n`` is released
-   ``rst_n`` and ``presetn`` together for at least  as at power-up: the visible registers, the snapshot and,
-   four ``pclk`` cycles                             after the release, the clk copy take their defaults; a
-                                                    BIST run stops, and BIST_STATUS reads 0
-   ===============================================  =========================================================
+   ========================================================  ==========================================================
+   Case                                                      Outcome
+   ========================================================  ==========================================================
+   COMMIT while a transfer is open                           ``apb_pready`` stays low until the transfer closes, then
+                                                             the commit is taken
+   COMMIT in the cycle of a swath's first beat               the swath uses the configuration that was in the clk copy
+                                                             before the transfer, or the new one, never a mix
+   write to CONTROL or OFFSET while a swath runs             visible register changes, the swath is unaffected
+   OFFSET write with DY or DX out of range                   ``apb_pslverr``, register unchanged
+   BIST start while DATAPATH_BUSY reads 1                    ``apb_pslverr``, no run
+   BIST start while a run or start is in flight              ``apb_pslverr``, no run
+   BIST start that the clk side finds busy                   no run, REFUSED set, RUNNING cleared
+   pixel beat during a BIST run                              not accepted (``s_axis_pix_tready`` low)
+   ``rst_n`` alone during traffic                            swath in flight and queue dropped, residuals not yet sent
+                                                             are lost, ``s_axis_pix_tready`` and ``m_axis_res_tvalid``
+                                                             low; APB registers and snapshot kept; a new transfer of
+                                                             the snapshot follows the release
+   first cycle after ``rst_n`` release                       ``s_axis_pix_tready`` low until the copy is loaded; a beat
+                                                             offered then waits
+   ``rst_n`` alone during a BIST run                         run stopped, BIST_STATUS reads ABORTED, banks undefined
+   ``presetn`` alone during traffic                          visible registers return to their defaults; the data path
+                                                             goes on with its copy; a transfer in flight completes
+   ``presetn`` in the cycle of a swath's first beat          the swath uses the clk copy, which ``presetn`` does not
+                                                             touch
+   first APB access after ``presetn`` release                taken normally, with up to three wait states while
+                                                             the pclk reset synchronizer releases; registers read
+                                                             their defaults
+   ``presetn`` alone during a BIST run                       the run completes; RUNNING reads 0, and DONE and PASS
+                                                             show the result when it ends
+   BIST start after ``presetn`` during a run                 ``apb_pslverr`` until the run's result has been handed
+                                                             over to the pclk side, no run
+   ``rst_n`` during a run that ``presetn`` met               run stopped, BIST_STATUS stays 0
+   ERROR_CLEAR while a framing error is flagged              a flag raised while the clear is on its way may be
+                                                             cleared with it; one raised more than six ``pclk``
+                                                             cycles after the access is kept (section 4.1)
+   COMMIT while ``rst_n`` is asserted                        the first COMMIT is taken and its transfer stays open
+                                                             until ``rst_n`` is released; a further COMMIT waits
+                                                             with ``apb_pready`` low until then
+   BIST start while ``rst_n`` is asserted                    accepted, RUNNING reads 1; no run starts, and
+                                                             BIST_STATUS reads ABORTED once ``rst_n`` is released
+   BIST start just after ``rst_n`` release                   the run goes ahead, or, if the start's request met the
+                                                             reset, no run starts and BIST_STATUS reads ABORTED
+   both resets together for four ``pclk`` cycles or more     as at power-up: the visible registers, the snapshot and,
+                                                             after the release, the clk copy take their defaults; a
+                                                             BIST run stops, and BIST_STATUS reads 0
+   ========================================================  ==========================================================
