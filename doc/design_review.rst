@@ -36,7 +36,7 @@ The findings of the first review are listed below.
                     read-out and the tiles' synchronous reset      are forced on during reset (specification 5.8)      four-state reset simulation
    R4     serious   a reset of one domain alone corrupts or        snapshot kept by ``presetn``, four-phase transfer,  run resets
                     loses the configuration crossing               clk side requests a copy after its reset
-   R5     serious   BIST shares the banks with traffic and spans   start refused unless idle, checked again on the     run bist
+   R5     serious   BIST shares the banks with traffic and spans   start refused unless idle, checked again on the     runs bist, bist_after_reset and bist_after_presetn
                     the resets                                     clk side, ``rst_n`` aborts and reports
    R6     serious   sign-off would charge every bank's clock on    bank clock gated by its enable in ``srs_bank``,     top power report (first full pass)
                     every cycle                                    ``macro_mw`` adds only the difference

@@ -514,16 +514,14 @@ not reset, so that each side still sees the other's level through its own
 reset.
 
 A BIST start that is acknowledged without being taken carries a dropped
-level with its acknowledge. The level is set one ``clk`` cycle ahead of the
-acknowledge and synchronized on ``pclk``, and the pclk side then shows
-ABORTED for that start, with no run. Once the start handshake has ended with
-the start taken, the pclk side watches its own synchronized copy of
-``rst_n`` (section 4.2). If ``rst_n`` is asserted while that run is open, the
-pclk side ends the run with ABORTED, and the reset stops the run on the clk
-side. A reset that ended before the start was taken is not mistaken for one
-during the run, because the clk side acknowledges a start only after its own
-reset synchronizer has released, and the pclk copy of ``rst_n`` shows that
-release no later than the acknowledge.
+level with its acknowledge. The level rises one ``clk`` cycle ahead of the
+acknowledge, falls only after it and is synchronized on ``pclk``, and the
+pclk side then shows ABORTED for that start, with no run. The pclk side also
+watches its own synchronized copy of ``rst_n`` (section 4.2). A ``rst_n``
+whose assertion it sees after the start was written ends the run with
+ABORTED, whether the reset met the start or the run. Only the assertion
+counts, because the release of an earlier ``rst_n`` reaches the pclk side
+later than the clk side, and a start written in that gap is taken and runs.
 
 The BIST result returns to pclk with a handshake of its own in the other
 direction. It carries only the outcome of a start that the clk side took (DONE
