@@ -513,15 +513,14 @@ takes an open transfer at once. The synchronizers of the handshake levels are
 not reset, so that each side still sees the other's level through its own
 reset.
 
-A BIST start that is acknowledged without being taken carries a dropped
-level with its acknowledge. The level rises one ``clk`` cycle ahead of the
-acknowledge, falls only after it and is synchronized on ``pclk``, and the
-pclk side then shows ABORTED for that start, with no run. The pclk side also
-watches its own synchronized copy of ``rst_n`` (section 4.2). A ``rst_n``
-whose assertion it sees after the start was written ends the run with
-ABORTED, whether the reset met the start or the run. Only the assertion
-counts, because the release of an earlier ``rst_n`` reaches the pclk side
-later than the clk side, and a start written in that gap is taken and runs.
+The pclk side watches its own synchronized copy of ``rst_n`` (section 4.2)
+to match an abort to its start. A BIST start written while that copy shows
+``rst_n`` asserted is not sent, and reads ABORTED, with no run, once it shows
+the release. A ``rst_n`` whose assertion the pclk side sees after a start was
+sent ends that start with ABORTED, whether the reset met the start or the
+run. Only the assertion counts, because the release of an earlier ``rst_n``
+reaches the pclk side later than the clk side, which then takes a start sent
+after that release.
 
 The BIST result returns to pclk with a handshake of its own in the other
 direction. It carries only the outcome of a start that the clk side took (DONE

@@ -89,7 +89,7 @@ reason = "request and acknowledge levels of the four-phase handshakes, each thro
 # Status levels
 [[crossing]]
 scheme = "synchroniser"
-from   = ["clk_released", "cfg_loaded", "status_busy", "status_errors", "bist_busy", "bist_start_dropped"]
+from   = ["clk_released", "cfg_loaded", "status_busy", "status_errors", "bist_busy"]
 reason = "clk-domain levels for STATUS, the reload after a clk reset and the BIST start check, each bit synchronized on its own"
 
 # Data held under a handshake

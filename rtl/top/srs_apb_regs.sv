@@ -26,7 +26,6 @@ module srs_apb_regs
   input  logic                                transfer_ack,
   output logic                                bist_start_request,
   input  logic                                bist_start_ack,
-  input  logic                                bist_start_dropped,
   output logic                                error_clear_request,
   input  logic                                error_clear_ack,
 
@@ -78,17 +77,16 @@ module srs_apb_regs
   logic       busy_seen;
   logic [2:0] errors_seen;
   logic       bist_busy_seen;
-  logic       start_dropped_seen;
 
   // Not reset, so that STATUS and the BIST state follow the clk domain
   // through a presetn reset
   srs_sync #(
-    .WIDTH (8)
+    .WIDTH (7)
   ) status_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     ({bist_start_dropped, bist_busy, status_errors, status_busy, cfg_loaded, clk_released}),
-    .q     ({start_dropped_seen, bist_busy_seen, errors_seen, busy_seen, cfg_loaded_seen, clk_released_seen})
+    .d     ({bist_busy, status_errors, status_busy, cfg_loaded, clk_released}),
+    .q     ({bist_busy_seen, errors_seen, busy_seen, cfg_loaded_seen, clk_released_seen})
   );
 
   // ==========================================================================
@@ -279,8 +277,7 @@ module srs_apb_regs
     .open    (commit_fire | reload_wanted),
     .ack     (transfer_ack),
     .request (transfer_request),
-    .idle    (transfer_idle),
-    .done    ()
+    .idle    (transfer_idle)
   );
 
   // ==========================================================================
@@ -307,8 +304,7 @@ module srs_apb_regs
     .open    (clear_write | clear_pending),
     .ack     (error_clear_ack),
     .request (error_clear_request),
-    .idle    (clear_idle),
-    .done    ()
+    .idle    (clear_idle)
   );
 
   // ==========================================================================
@@ -316,19 +312,20 @@ module srs_apb_regs
   // ==========================================================================
 
   logic start_write;
-  logic start_done;
+  logic start_held;
   logic result_take;
 
   assign start_write = write_fire & is_bist_control & write_one;
 
+  // A start written while this side sees rst_n asserted is not sent. It ends
+  // as aborted once rst_n is released, so the clk side never decides on it.
   srs_handshake_send start_send (
     .clk     (pclk),
     .rst_n   (presetn),
-    .open    (start_write),
+    .open    (start_write & clk_rst_n),
     .ack     (bist_start_ack),
     .request (bist_start_request),
-    .idle    (start_idle),
-    .done    (start_done)
+    .idle    (start_idle)
   );
 
   // A result still offered after presetn is taken, so that a run that
@@ -342,7 +339,6 @@ module srs_apb_regs
     .rst_n   (presetn),
     .request (bist_result_request),
     .take    (result_take),
-    .drop    (),
     .ack     (bist_result_ack)
   );
 
@@ -363,10 +359,10 @@ module srs_apb_regs
     end
   end
 
-  // A rst_n asserted after the start was written stops the run, whether it
-  // met the start or the run. Only its assertion counts: the release of an
-  // earlier rst_n reaches this side after the clk side, and a start written
-  // in that gap is taken and runs.
+  // A rst_n asserted after the start was sent stops the run, whether it met
+  // the start or the run. Only its assertion counts: the release of an
+  // earlier rst_n reaches this side after the clk side, which then takes a
+  // start sent after that release.
   logic clk_rst_n_last;
   logic clk_reset_began;
   logic run_reset;
@@ -381,21 +377,21 @@ module srs_apb_regs
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       bist_running <= 1'b0;
+      start_held   <= 1'b0;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
       bist_refused <= 1'b0;
     end else if (start_write) begin
       bist_running <= 1'b1;
+      start_held   <= ~clk_rst_n;
       bist_done    <= 1'b0;
       bist_pass    <= 1'b0;
       bist_aborted <= 1'b0;
       bist_refused <= 1'b0;
-    end else if (start_done && bist_running && start_dropped_seen) begin
+    end else if (run_reset || (start_held && clk_rst_n)) begin
       bist_running <= 1'b0;
-      bist_aborted <= 1'b1;
-    end else if (run_reset) begin
-      bist_running <= 1'b0;
+      start_held   <= 1'b0;
       bist_aborted <= 1'b1;
     end else if (result_new && (bist_running || run_orphaned)) begin
       bist_running <= 1'b0;

@@ -15,7 +15,6 @@ module srs_config_sync
   output logic                                transfer_ack,
   input  logic                                bist_start_request,
   output logic                                bist_start_ack,
-  output logic                                bist_start_dropped,
   input  logic                                error_clear_request,
   output logic                                error_clear_ack,
 
@@ -69,7 +68,6 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (error_clear_request),
     .take    (error_clear),
-    .drop    (),
     .ack     (error_clear_ack)
   );
 
@@ -88,7 +86,6 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (transfer_request),
     .take    (transfer_take),
-    .drop    (),
     .ack     (transfer_ack)
   );
 
@@ -122,7 +119,6 @@ module srs_config_sync
   bist_state_t                        bist_state;
   logic [$clog2(SETTLE_CYCLES)-1:0]   settle_count;
   logic                               start_take;
-  logic                               start_drop;
   logic                               settle_end;
   logic                               refuse;
   logic                               refuse_pending;
@@ -136,23 +132,8 @@ module srs_config_sync
     .rst_n   (rst_n),
     .request (bist_start_request),
     .take    (start_take),
-    .drop    (start_drop),
     .ack     (bist_start_ack)
   );
-
-  // A start that met this side's reset is acknowledged with dropped set, and
-  // the pclk side reads it as aborted. The level rises a cycle ahead of the
-  // acknowledge and falls only after it, so it never changes under a rising
-  // acknowledge.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_start_dropped <= 1'b0;
-    end else if (start_drop) begin
-      bist_start_dropped <= 1'b1;
-    end else if (!bist_start_ack) begin
-      bist_start_dropped <= 1'b0;
-    end
-  end
 
   assign bist_active = (bist_state != BIST_IDLE);
   assign settle_end  = (bist_state == BIST_SETTLE) && (settle_count == '0);
@@ -249,8 +230,7 @@ module srs_config_sync
     .open    (result_open),
     .ack     (bist_result_ack),
     .request (bist_result_request),
-    .idle    (result_idle),
-    .done    ()
+    .idle    (result_idle)
   );
 
 endmodule

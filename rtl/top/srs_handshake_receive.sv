@@ -9,13 +9,11 @@ module srs_handshake_receive #(
   input  logic rst_n,
   input  logic request,
   output logic take,
-  output logic drop,
   output logic ack
 );
 
   logic request_seen;
   logic armed;
-  logic dropping;
 
   // The synchronizer is not reset, so that it still shows the other side's
   // level in the first cycles after a reset of this side.
@@ -29,27 +27,21 @@ module srs_handshake_receive #(
   );
 
   // A request that is already high when this side leaves reset is
-  // acknowledged without being taken, unless TAKE_AFTER_RESET is set. drop
-  // marks it one cycle ahead of that acknowledge, so that a level set on drop
-  // is stable before the other side sees the acknowledge.
+  // acknowledged without being taken, unless TAKE_AFTER_RESET is set.
   assign take = rst_n & request_seen & ~ack & armed;
-  assign drop = rst_n & request_seen & ~ack & ~armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed    <= TAKE_AFTER_RESET;
-      dropping <= 1'b0;
-      ack      <= 1'b0;
+      armed <= TAKE_AFTER_RESET;
+      ack   <= 1'b0;
     end else begin
       if (!request_seen) begin
         armed <= 1'b1;
       end
 
-      dropping <= drop;
-
       if (!request_seen) begin
         ack <= 1'b0;
-      end else if (take || dropping) begin
+      end else if (take || !armed) begin
         ack <= 1'b1;
       end
     end

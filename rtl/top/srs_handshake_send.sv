@@ -8,8 +8,7 @@ module srs_handshake_send (
   input  logic open,
   input  logic ack,
   output logic request,
-  output logic idle,
-  output logic done
+  output logic idle
 );
 
   logic ack_seen;
@@ -26,7 +25,6 @@ module srs_handshake_send (
   );
 
   assign idle = ~request & ~ack_seen;
-  assign done = request & ack_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -83,7 +83,6 @@ module srs_top
   logic                   transfer_ack;
   logic                   bist_start_request;
   logic                   bist_start_ack;
-  logic                   bist_start_dropped;
   logic                   error_clear_request;
   logic                   error_clear_ack;
   logic                   bist_result_request;
@@ -133,7 +132,6 @@ module srs_top
     .transfer_ack        (transfer_ack),
     .bist_start_request  (bist_start_request),
     .bist_start_ack      (bist_start_ack),
-    .bist_start_dropped  (bist_start_dropped),
     .error_clear_request (error_clear_request),
     .error_clear_ack     (error_clear_ack),
     .bist_result_request (bist_result_request),
@@ -155,7 +153,6 @@ module srs_top
     .transfer_ack        (transfer_ack),
     .bist_start_request  (bist_start_request),
     .bist_start_ack      (bist_start_ack),
-    .bist_start_dropped  (bist_start_dropped),
     .error_clear_request (error_clear_request),
     .error_clear_ack     (error_clear_ack),
     .bist_result_request (bist_result_request),
