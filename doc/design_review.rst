@@ -150,18 +150,18 @@ The clock gate check (``make check-gates``, scripts/check_gates.py) builds
 tb/srs_tb.sv with tests/gates/srs_gate_check.sv, which binds an assertion to
 every ``ICGx1_ASAP7_75t_R`` cell. The assertion fails at the first edge that
 a gate passes with its enable low while ``scan_en`` and ``test_mode`` are
-low. The check runs the nine bench runs and is part of CI. Its fault case
+low. The check runs every bench run and is part of CI. Its fault case
 (``make check-gates-fault``) holds the test enable of tile 4's gate high in a
-copy of the RTL, which is the change of mutant 20. The results at cb37628
-are given below.
+copy of the RTL, which is the change of mutant 20. The results at 2bb1fcc,
+with twelve bench runs, are given below.
 
 .. table:: Clock gate check
 
    ====================  =================================================================
    Target                Result
    ====================  =================================================================
-   check-gates           9 of 9 runs pass
-   check-gates-fault     0 of 9 runs pass, each fails at
+   check-gates           12 of 12 runs pass
+   check-gates-fault     0 of 12 runs pass, each fails at
                          ``u_collector.gen_tile_clock[4].u_clock_gate.gate``
    ====================  =================================================================
 
