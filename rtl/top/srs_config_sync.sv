@@ -190,7 +190,12 @@ module srs_config_sync
   // Only a start that this side took gets a result. A reset offers none, so
   // that nothing on this channel predates the start it would answer.
   assign result_open = result_idle & (refuse_pending | end_pending);
-  assign bist_busy   = bist_active | refuse_pending | end_pending | ~result_idle;
+
+  // Registered, because the pclk side synchronizes it and the terms change
+  // at one edge, as at a run's end
+  always_ff @(posedge clk) begin
+    bist_busy <= bist_active | refuse_pending | end_pending | ~result_idle;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
