@@ -585,9 +585,8 @@ value whose total of eight tiles and the top comes nearest 201,000 cells is
 kept as the RTL default. The floorplan, the clock trees and the power grid are
 given in the floorplan document (doc/floorplan.rst).
 
-The RTL is frozen at commit 5914bf5, the last commit that changed rtl/. The
-bench reaches 99.6% of the RTL's lines and 99.3% of its branches (signoff
-coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
+The RTL was frozen at commit 5914bf5. The bench reaches 99.6% of the RTL's
+lines and 99.3% of its branches at 2bb1fcc (signoff coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
 from a report, a review finding or a failing test, and its commit names that
 reason.
 
@@ -598,4 +597,8 @@ reason.
    ========  ===========================================  ====================================================
    76c734e   ``m_axis_res_tready`` registered at the       flat timing of r10 missed setup by 15.3 ps at SS
              port, output stage of two beat registers      from the port to a clock gate's enable
+   70c0743,  snapshot defaults only at an overlap of the    bench runs reset_snapshot, bist_after_reset and
+   f5b0b4e,  resets, BIST outcome at a ``clk`` reset        bist_after_presetn failed: the committed table
+   2bb1fcc   decided on the pclk side, a start refused      lost after resets that did not overlap, ABORTED
+             while a run is in flight (4.2, 6.3)            while a run went on, a start in flight accepted
    ========  ===========================================  ====================================================

@@ -44,6 +44,8 @@ first column.
    r19_route_repeat.rst            srs_top     9b449cb   route      +10.5     0.0        +15.0     --     --
    r20_top_grid.rst                srs_tile    3a42f2a   sign-off   +108.5    0.0        +3.9      0      4,265
    r20_top_grid.rst                srs_top     3a42f2a   sign-off   +8.1      0.0        +5.9      0      6,298
+   r21_release.rst                 srs_tile    2bb1fcc   sign-off   +108.5    0.0        +3.9      0      4,265
+   r21_release.rst                 srs_top     2bb1fcc   sign-off   +34.1     0.0        +9.6      0      6,349
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
@@ -58,7 +60,9 @@ r19 built the top's tree stage with the stage's own mirroring in place of
 optimize_mirroring and ran the route stage twice up to detailed routing,
 with identical results. It gives the figures (SS) after the repair at global
 route. r20's tile is r17's, signed off again with power in the steady window,
-and its top was built with the new grid.
+and its top was built with the new grid. r21 built both levels with the reset
+crossings mended and the table views; its top failed sign-off on one
+crossing only.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -80,4 +84,6 @@ by the pin that each chain of them serves.
    r17   srs_tile  871     221     650         0
    r17   srs_top   3,718   859     2,573       286
    r20   srs_top   3,719   862     2,573       284
+   r21   srs_tile  871     221     650         0
+   r21   srs_top   4,439   898     3,106       435
    ====  ========  ======  ======  ==========  ==========
