@@ -35,8 +35,12 @@ with 26 and 29 checks passed, and all of the project's own checks passed,
 flat timing among them. Its pins, outline, grid and clock structure are
 r15's. The Liberty views were then written again on r17's databases at
 commit d2127a6, as tables timed by each level itself (sections 4.3 and 7),
-and their figures name that. The items still open are listed in section 8.
-Every figure names its run.
+and their figures name that. The run r21 (commit 2bb1fcc,
+runs/r21_release.rst) built both levels from a clean clone with those views,
+a clock buffer at the ``pclk`` port and the denser top grid. Its tile gave
+SIGNOFF PASS, and its top failed one crossing, which a later commit mends
+(section 8). The items still open are listed in section 8. Every figure
+names its run.
 
 2. Outline and pins
 ===================
@@ -723,24 +727,28 @@ The flat timing check takes the port budgets' reference from the top timed
 with the tile's views, and it passed again with the rewritten ones. The
 top's sign-off now reads the path into the tiles within 1 ps of flat
 timing, where r17's views put every such path above the +27.3 ps of the
-residual outputs. No whole sign-off run was made on the
-rewritten views, and the top was placed and routed against r17's views. The
-items below are open.
+residual outputs. No whole sign-off run was made on r17's databases with
+the rewritten views.
 
-.. table:: Open items (r17 databases, views rewritten at commit d2127a6)
+r21 built both levels with the rewritten views and a clock buffer at the
+``pclk`` port. Its top read setup +34.1 ps and hold +9.6 ps in sign-off, and
+flat timing +34.1 ps and +6.7 ps. The open items after it are listed below.
+
+.. table:: Open items (r21)
 
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   pclk at the top's   the top's view reads the APB inputs and ``scan_in[18]`` 8.2
-   view                and 8.0 ps optimistic at SS and its ``pclk`` insertion arcs
-                       7.8 ps late, through the 15.2 fF of wire behind the ``pclk``
-                       pin. ``make check-view-correlation`` fails on these groups
-                       (sections 4.3 and 7.4). A clock buffer at the port is the
-                       remedy.
-   route repair        flow/route.tcl repairs slew and capacitance again after its
-                       setup repair. This changes the routed result of both levels
-                       and takes effect at the next full build, which has not run.
+   BIST-busy crossing  the top's sign-off failed crossings on the BIST-busy level,
+                       an OR of four ``clk`` registers into the ``pclk``
+                       synchronizer. Commit 88c9f95 registers it on ``clk``; the
+                       top has not been laid out at that commit.
+   pclk at the top's   the top's view reads the APB inputs and ``scan_in[18]`` 5.7
+   view                and 5.5 ps optimistic at SS (8.2 and 8.0 ps on r17's
+                       databases, before the port buffer), against the 5 ps bound
+                       of ``make check-view-correlation``. The edge at the ``pclk``
+                       pin is 51.6 ps against 26.9 ps at ``clk``, and its cause was
+                       not looked into.
    bank layout         the banks are empty cells in the GDS (section 7.1)
    test patterns       none yet
    ==================  ==============================================================
