@@ -691,9 +691,10 @@ A table over the edge at the pin cannot
 follow a driver whose delay and edge change with the wire behind the pin, and
 the pin capacitance must stay that of the whole net. The remedy lies in the
 top: a clock buffer at the ``pclk`` port, so that the wire behind the pin is
-short, as it is for ``clk`` (4.6 fF). That changes the top's layout and was
-not made. Until then the ``pclk`` groups stay a listed miss of the check,
-with 4.4 ns of setup slack at the APB inputs against the 8.2 ps.
+short, as it is for ``clk`` (4.6 fF). r21's top has that buffer
+(``pclk_port_root``), and the check reads the APB inputs 5.7 ps and
+``scan_in[18]`` 5.5 ps optimistic there, still over the 5 ps bound, so the
+``pclk`` groups stay a listed miss of the check (section 8).
 
 ``make check-view-correlation-fault`` writes the tile's views as r17 did,
 with ``write_timing_model`` at an ideal edge and without the derate, and the
