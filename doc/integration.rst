@@ -748,8 +748,9 @@ flat timing +34.1 ps and +6.7 ps. The open items after it are listed below.
    view                and 5.5 ps optimistic at SS (8.2 and 8.0 ps on r17's
                        databases, before the port buffer), against the 5 ps bound
                        of ``make check-view-correlation``. The edge at the ``pclk``
-                       pin is 51.6 ps against 26.9 ps at ``clk``, and its cause was
-                       not looked into.
+                       pin is 51.6 ps against 26.9 ps at ``clk``, because the port
+                       buffer lies 96 um of wire from the pin, moved there inside
+                       the tree stage.
    bank layout         the banks are empty cells in the GDS (section 7.1)
    test patterns       none yet
    ==================  ==============================================================

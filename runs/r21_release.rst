@@ -205,8 +205,13 @@ The ``pclk`` port buffer took the top view's optimism at the APB inputs from
    insertion pclk SS: 567 port registers at 146.6 to 161.1 ps; through the view 152.0 to 166.4 ps
                       (22.7 ps to the pin, then its arcs at a 51.6 ps edge)  FAIL
 
-The edge at the ``pclk`` pin is still twice that at ``clk``. Why the
-specification's driver gives the slower edge there was not looked into.
+The edge at the ``pclk`` pin is still twice that at ``clk``. The port
+buffer, placed by the tree stage at (79.7, 2.2) um beside the pin, lies at
+(110.9, 66.2) um in the stage's database and in every later one, about
+96 um of wire from the pin, while ``clock_trunk_start`` stayed 14 um from
+the ``clk`` pin. What moved it inside the tree stage was not found; both
+cells have the same input capacitance (2.18 fF). Holding the buffer at its
+place through the stage is the next step.
 
 Not run
 -------

@@ -78,8 +78,9 @@ and sign-off there, followed by `signoff run --release` on both levels
 (release 1.3). The view correlation check (`make
 check-view-correlation`) fails on the top's own view at its `pclk` ports,
 which it reads up to 5.7 ps optimistic against the 5 ps bound (8.2 ps
-before the `pclk` port buffer of r21). Every tile pin reads within 1.5 ps of
-flat timing.
+before the `pclk` port buffer of r21). That buffer was moved 96 um away
+from the pin inside the tree stage, by a step not yet found. Every tile pin
+reads within 1.5 ps of flat timing.
 
 Two weaknesses are known. The 512-pixel power passes by 0.6 points, and
 only because the power-ratio check gives the clock trees of the stopped
