@@ -209,9 +209,12 @@ The edge at the ``pclk`` pin is still twice that at ``clk``. The port
 buffer, placed by the tree stage at (79.7, 2.2) um beside the pin, lies at
 (110.9, 66.2) um in the stage's database and in every later one, about
 96 um of wire from the pin, while ``clock_trunk_start`` stayed 14 um from
-the ``clk`` pin. What moved it inside the tree stage was not found; both
-cells have the same input capacitance (2.18 fF). Holding the buffer at its
-place through the stage is the next step.
+the ``clk`` pin. Both cells have the same input capacitance (2.18 fF). The
+detailed placements of the stage moved no cell by more than 8 um, so the
+likely mover is the tree builder, whose recent versions move the driver of a
+clock net to the middle of the net's box (OpenROAD pull request 8881, clock
+gaters). That was not confirmed. Setting the buffer back beside the port
+after ``clock_tree_synthesis`` is the next step.
 
 Not run
 -------
