@@ -411,6 +411,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_um \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The tree builder moves the driver of each net that it is given toward the
+# net's sinks, and it took the pclk port buffer 96 um from the pin, with the
+# wire between them on the port. The buffer goes back beside the pin here; the
+# next detailed placement legalizes it there, and it is then held (FIRM).
+set pclk_buffer [$block findInst pclk_port_root]
+lassign [$pclk_buffer getLocation] moved_x moved_y
+puts [format "cts: pclk port buffer left at %.2f %.2f by the tree builder" [um $moved_x] [um $moved_y]]
+$pclk_buffer setLocation [expr {round($pclk_x * $units)}] [expr {round($pclk_y * $units)}]
+$pclk_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 
 # A gate alone gave a macro's clock pin a slew of 150 ps (tile) and 450 ps
@@ -655,6 +665,13 @@ for {set round 1} {1} {incr round} {
 puts "cts: $delays delay buffers on the macro lines"
 
 detailed_placement
+lassign [$pclk_buffer getLocation] placed_x placed_y
+set pclk_offset [expr {abs([um $placed_x] - $pclk_x) + abs([um $placed_y] - $pclk_y)}]
+puts [format "cts: pclk port buffer at %.2f %.2f, %.2f um from its place" [um $placed_x] [um $placed_y] $pclk_offset]
+if {$pclk_offset > 5.0} {
+    error "cts: the pclk port buffer was legalized [format %.2f $pclk_offset] um from the pin"
+}
+$pclk_buffer setPlacementStatus FIRM
 estimate_parasitics -placement
 report_cts -out_file $build/cts.tree.txt
 
