@@ -249,17 +249,16 @@ of its capturing register.
 
 .. table:: Port budgets outside srs_top
 
-   ====================================  ======  =========  ===========
-   Ports                                 Clock   Mode       Budget
-   ====================================  ======  =========  ===========
-   ``s_axis_pix_*``                      clk     func       400 ps
-   ``m_axis_res_*``                      clk     func       450 ps
-   ``apb_*``                             pclk    func       5 ns
-   ``scan_en``, ``test_mode``,           clk     func       400 ps
-   chains 0 to 17
-   chain 18                              pclk    func       5 ns
-   every port                            both    shift      5 ns
-   ====================================  ======  =========  ===========
+   ================================================  ======  =========  ===========
+   Ports                                             Clock   Mode       Budget
+   ================================================  ======  =========  ===========
+   ``s_axis_pix_*``                                  clk     func       400 ps
+   ``m_axis_res_*``                                  clk     func       450 ps
+   ``apb_*``                                         pclk    func       5 ns
+   ``scan_en``, ``test_mode``, chains 0 to 17        clk     func       400 ps
+   chain 18                                          pclk    func       5 ns
+   every port                                        both    shift      5 ns
+   ================================================  ======  =========  ===========
 
 ``rst_n`` and ``presetn`` are bounded to one ``clk`` period from the port
 instead of a budget, because both are released through a reset synchronizer.
@@ -381,18 +380,14 @@ shifted them in r13's final netlists, are given below.
 
 .. table:: Scan chains of srs_top (r13)
 
-   =======================  ==============================  ======  ===========
-   Ports                    Chain                           Clock   Flops
-   =======================  ==============================  ======  ===========
-   scan_in[2t + c],         tile t chain c, t = 0 to 7,     clk     2,802 each
-   scan_out[2t + c]         c = 0, 1
-   scan_in[16], scan_out    top                             clk     4,111
-   [16]
-   scan_in[17], scan_out    top                             clk     4,112
-   [17]
-   scan_in[18], scan_out    top                             pclk    587
-   [18]
-   =======================  ==============================  ======  ===========
+   ====================================  ========================================  ======  ===========
+   Ports                                 Chain                                     Clock   Flops
+   ====================================  ========================================  ======  ===========
+   scan_in[2t + c], scan_out[2t + c]     tile t chain c, t = 0 to 7, c = 0, 1      clk     2,802 each
+   scan_in[16], scan_out[16]             top                                       clk     4,111
+   scan_in[17], scan_out[17]             top                                       clk     4,112
+   scan_in[18], scan_out[18]             top                                       pclk    587
+   ====================================  ========================================  ======  ===========
 
 All 19 chains shifted in r13, and they hold 53,642 flops. The test pins are
 used as follows.
@@ -440,7 +435,12 @@ A run is used as follows.
    data path is busy or a run or start is in flight, and nothing starts. A
    run that ``presetn`` met stays in flight until its result has been handed
    over.
-3. Poll BIST_STATUS until RUNNING reads 0.
+3. Poll BIST_STATUS until RUNNING reads 0. A ``presetn`` during the poll
+   clears BIST_STATUS to 0 at once, while the run goes on. Poll then until
+   DONE or REFUSED reads 1, which the run's result brings when it ends.
+   BIST_STATUS stays 0 if ``rst_n`` stops that run, so bound this poll by
+   the run's cycle count (specification, section 7.2) and start again after
+   it.
 4. DONE and PASS together mean that no bank failed. DONE alone means that at
    least one bank failed. ABORTED means that ``rst_n`` met the start or
    stopped the run, and REFUSED that the ``clk`` side found the data path
@@ -671,18 +671,26 @@ the clock pin, and the specification's driver into 15.2 fF of lumped pin
 capacitance gives a slower ramp than the same driver gives into the wire.
 Three ways were tried on r17's databases:
 
-.. table:: Attempts on the pclk pin at SS, latest port register
+.. list-table:: Attempts on the pclk pin at SS, latest port register
+   :header-rows: 1
 
-   ============================================  ======================  ======================  ==========
-   Clock edge in the characterization            Through the view        Top's own timing        Miss
-   ============================================  ======================  ======================  ==========
-   ramp at the pin, tables over its edge (the    175.3 ps, middle of     167.5 ps                +7.8 ps
-   views as written)                             early and late
-   ramp at the pin, timed at the wrapper's own   188.4 ps, late          180.7 ps                +7.7 ps
-   63.2 ps edge, so that no table is read
-   resistive source whose ramp into the lumped   194.3 ps, late          180.7 ps                +13.6 ps
-   capacitance is that edge
-   ============================================  ======================  ======================  ==========
+   * - Clock edge in the characterization
+     - Through the view
+     - Top's own timing
+     - Miss
+   * - ramp at the pin, tables over its edge (the views as written)
+     - 175.3 ps, middle of early and late
+     - 167.5 ps
+     - +7.8 ps
+   * - ramp at the pin, timed at the wrapper's own 63.2 ps edge, so that no
+       table is read
+     - 188.4 ps, late
+     - 180.7 ps
+     - +7.7 ps
+   * - resistive source whose ramp into the lumped capacitance is that edge
+     - 194.3 ps, late
+     - 180.7 ps
+     - +13.6 ps
 
 The second and third rows come from sessions of their own on the top's
 final database at the register ``u_apb_regs.offsets[215]``, outside the

@@ -100,8 +100,11 @@ then scores 0 and is always selected. The default offset table avoids this.
 2.5 Default offset table
 ------------------------
 
-The default table, used after the power-up reset and after every ``presetn``
-reset, searches the block rows above and below. With H2 = ceil(P/2), entry p
+The default table searches the block rows above and below. The visible
+offset registers return to it at every ``presetn`` reset, and the search takes
+it only when both resets load the snapshot's defaults (sections 4.2 and 6.1),
+as at power-up. After ``presetn`` alone the search keeps the committed table
+until the next commit. With H2 = ceil(P/2), entry p
 is
 
     dy_p = -8 for p < H2, else +8
