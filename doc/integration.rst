@@ -38,9 +38,13 @@ commit d2127a6, as tables timed by each level itself (sections 4.3 and 7),
 and their figures name that. The run r21 (commit 2bb1fcc,
 runs/r21_release.rst) built both levels from a clean clone with those views,
 a clock buffer at the ``pclk`` port and the denser top grid. Its tile gave
-SIGNOFF PASS, and its top failed one crossing, which a later commit mends
-(section 8). The items still open are listed in section 8. Every figure
-names its run.
+SIGNOFF PASS, and its top failed one crossing, which commit 88c9f95 mends.
+The run r22 (commit 0ae41c5, runs/r22_release.rst), release 1.3, built the
+top again at that RTL, with the ``pclk`` port buffer held beside its pin,
+against r21's tile, whose inputs are unchanged. Both levels gave SIGNOFF
+PASS, also in their release runs, and every one of the project's own checks
+passed, view correlation among them. The items still open are listed in
+section 8. Every figure names its run.
 
 2. Outline and pins
 ===================
@@ -326,6 +330,26 @@ the wire as a ramp. Timed into the wire itself, the same driver reaches the
 latest port register at 180.7 ps, where the lumped pin and the view give
 188.4 ps. The mean of section 4.2 holds for ``pclk``, whose budgets are 5 ns.
 TT was not measured at the port registers.
+
+From r21 on, the top's tree stage puts a clock buffer (``pclk_port_root``)
+at the ``pclk`` port. In r21 the tree builder moved it 96 um away, and the
+pin kept that wire; from r22 the stage sets it back beside the pin after the
+tree is built and holds it there. The check's figures on r22's final
+databases, with the views written there, are given below.
+
+.. table:: Port registers' clock arrival against the view (r22)
+
+   ======  ======  ======================  ======================  ==========  ==============
+   Clock   Corner  Port registers          Through the view        Mean        Edge at pin
+   ======  ======  ======================  ======================  ==========  ==============
+   clk     SS      499.8 to 544.4 ps       501.0 to 545.6 ps       514.6 ps    26.8 ps
+   clk     FF      317.8 to 343.4 ps       318.4 to 343.9 ps       325.7 ps    13.0 ps
+   pclk    SS      126.5 to 140.8 ps       127.6 to 141.9 ps       134.5 ps    19.7 ps
+   pclk    FF      79.4 to 90.7 ps         79.8 to 91.1 ps         85.4 ps     9.9 ps
+   ======  ======  ======================  ======================  ==========  ==============
+
+Both clocks now read within 1.2 ps of their port registers, and the chip's
+clock trees can be balanced to the arcs of either.
 
 5. Resets
 =========
@@ -700,9 +724,29 @@ follow a driver whose delay and edge change with the wire behind the pin, and
 the pin capacitance must stay that of the whole net. The remedy lies in the
 top: a clock buffer at the ``pclk`` port, so that the wire behind the pin is
 short, as it is for ``clk`` (4.6 fF). r21's top has that buffer
-(``pclk_port_root``), and the check reads the APB inputs 5.7 ps and
-``scan_in[18]`` 5.5 ps optimistic there, still over the 5 ps bound, so the
-``pclk`` groups stay a listed miss of the check (section 8).
+(``pclk_port_root``), but 96 um of wire from the pin, and the check read the
+APB inputs 5.7 ps and ``scan_in[18]`` 5.5 ps optimistic there. In r22 the
+buffer stands beside the pin (section 4.3), the edge at the pin is 19.7 ps
+at SS, and the check passes at every group, as given below.
+
+.. table:: Top view, worst optimism and pessimism by port group, func and shift (r22)
+
+   ======================  =====  ==========================  ==========================
+   Group                   Ports  Setup at SS                 Hold at FF
+   ======================  =====  ==========================  ==========================
+   s_axis_pix inputs       35     +1.7 ps, -0.0 ps            +0.0 ps, -0.2 ps
+   s_axis_pix_tready       1      +0.0 ps, -0.1 ps            +0.4 ps, -0.0 ps
+   m_axis_res outputs      75     +1.0 ps, -0.0 ps            +0.1 ps, -0.6 ps
+   m_axis_res_tready       1      +2.3 ps, -0.0 ps            +0.0 ps, -0.5 ps
+   apb inputs              24     +2.1 ps, -0.0 ps            +0.2 ps, -0.0 ps
+   apb outputs             21     +0.5 ps, -0.0 ps            +0.4 ps, -0.0 ps
+   scan_in                 19     +2.0 ps, -0.0 ps            +0.2 ps, -0.3 ps
+   scan_out                19     +0.2 ps, -0.1 ps            +0.4 ps, -0.0 ps
+   ======================  =====  ==========================  ==========================
+
+In r22 the tile's views read within 1.7 ps of optimism at every group
+(``res_row`` at SS), and ``rst_n`` and ``presetn`` of the top read
+171.6 and 421.1 ps pessimistic at SS in func mode, not bounded.
 
 ``make check-view-correlation-fault`` writes the tile's views as r17 did,
 with ``write_timing_model`` at an ideal edge and without the derate, and the
@@ -741,24 +785,22 @@ the rewritten views.
 
 r21 built both levels with the rewritten views and a clock buffer at the
 ``pclk`` port. Its top read setup +34.1 ps and hold +9.6 ps in sign-off, and
-flat timing +34.1 ps and +6.7 ps. The open items after it are listed below.
+flat timing +34.1 ps and +6.7 ps, and it failed crossings on the BIST-busy
+level, an OR of four ``clk`` registers into the ``pclk`` synchronizer.
+Commit 88c9f95 registers that level on ``clk``.
 
-.. table:: Open items (r21)
+r22 (release 1.3) laid out the top again at that RTL, with the ``pclk`` port
+buffer held beside its pin. Its top read setup +26.5 ps and hold +7.9 ps in
+sign-off, and flat timing +25.3 ps and +6.6 ps, with a ``clk`` skew of
+80.9 ps over both levels. Both levels gave SIGNOFF PASS, also in their
+release runs, and signoff/pending holds no row. The items still open are
+listed below.
+
+.. table:: Open items (r22)
 
    ==================  ==============================================================
    Item                State
    ==================  ==============================================================
-   BIST-busy crossing  the top's sign-off failed crossings on the BIST-busy level,
-                       an OR of four ``clk`` registers into the ``pclk``
-                       synchronizer. Commit 88c9f95 registers it on ``clk``; the
-                       top has not been laid out at that commit.
-   pclk at the top's   the top's view reads the APB inputs and ``scan_in[18]`` 5.7
-   view                and 5.5 ps optimistic at SS (8.2 and 8.0 ps on r17's
-                       databases, before the port buffer), against the 5 ps bound
-                       of ``make check-view-correlation``. The edge at the ``pclk``
-                       pin is 51.6 ps against 26.9 ps at ``clk``, because the port
-                       buffer lies 96 um of wire from the pin, moved there inside
-                       the tree stage.
    bank layout         the banks are empty cells in the GDS (section 7.1)
    test patterns       none yet
    ==================  ==============================================================

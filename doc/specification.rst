@@ -589,7 +589,8 @@ kept as the RTL default. The floorplan, the clock trees and the power grid are
 given in the floorplan document (doc/floorplan.rst).
 
 The RTL was frozen at commit 5914bf5. The bench reaches 99.6% of the RTL's
-lines and 99.3% of its branches at 2bb1fcc (signoff coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
+lines and 99.3% of its branches at 2bb1fcc and at 0ae41c5 (signoff
+coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
 from a report, a review finding or a failing test, and its commit names that
 reason.
 
@@ -604,4 +605,7 @@ reason.
    f5b0b4e,  resets, BIST outcome at a ``clk`` reset        bist_after_presetn failed: the committed table
    2bb1fcc   decided on the pclk side, a start refused      lost after resets that did not overlap, ABORTED
              while a run is in flight (4.2, 6.3)            while a run went on, a start in flight accepted
+   88c9f95   BIST-busy level registered on ``clk`` ahead    sign-off crossings of r21 failed: an OR of four
+             of its pclk synchronizer (6.3)                 ``clk`` registers fed the synchronizer and can
+                                                            glitch
    ========  ===========================================  ====================================================

@@ -46,6 +46,8 @@ first column.
    r20_top_grid.rst                srs_top     3a42f2a   sign-off   +8.1      0.0        +5.9      0      6,298
    r21_release.rst                 srs_tile    2bb1fcc   sign-off   +108.5    0.0        +3.9      0      4,265
    r21_release.rst                 srs_top     2bb1fcc   sign-off   +34.1     0.0        +9.6      0      6,349
+   r22_release.rst                 srs_tile    0ae41c5   sign-off   +108.5    0.0        +3.9      0      4,265
+   r22_release.rst                 srs_top     0ae41c5   sign-off   +26.5     0.0        +7.9      0      6,342
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
@@ -62,7 +64,8 @@ with identical results. It gives the figures (SS) after the repair at global
 route. r20's tile is r17's, signed off again with power in the steady window,
 and its top was built with the new grid. r21 built both levels with the reset
 crossings mended and the table views; its top failed sign-off on one
-crossing only.
+crossing only. r22's tile is r21's, signed off again at 0ae41c5, and its top
+was built again from the tree stage at that commit.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -86,4 +89,5 @@ by the pin that each chain of them serves.
    r20   srs_top   3,719   862     2,573       284
    r21   srs_tile  871     221     650         0
    r21   srs_top   4,439   898     3,106       435
+   r22   srs_top   4,020   888     2,794       338
    ====  ========  ======  ======  ==========  ==========
