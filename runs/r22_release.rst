@@ -182,6 +182,16 @@ The clock skew over both levels is 80.9 ps (r21 87.9 ps, r17 57.3 ps),
 between a tile register at the earliest and a top register at the latest.
 Its rise since r17 was not looked into.
 
+Tile from an empty folder
+-------------------------
+
+A clone at 5eb2d4f built the tile again in an empty build folder at 8
+threads (1,871 s, every read-back passed). Its route and final databases,
+final DEF, LEF, netlist view and the three Liberty views are byte for byte
+those that r22 used. The SPEF differs only in its date line. The GDS has
+the same size and differs in 1,264 bytes, which were not traced to their
+records.
+
 Not checked
 -----------
 
