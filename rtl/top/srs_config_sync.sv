@@ -191,10 +191,15 @@ module srs_config_sync
   // that nothing on this channel predates the start it would answer.
   assign result_open = result_idle & (refuse_pending | end_pending);
 
-  // Registered, because the pclk side synchronizes it and the terms change
-  // at one edge, as at a run's end
+  // High from the start's take until the pclk side has taken the result, and
+  // low from the clk edge after the result request falls. The pclk side shows
+  // the result before its synchronized copy of the level falls, so a start
+  // written after a read that shows the result is accepted. The return to
+  // zero of the result handshake is not waited for: a result opened while it
+  // is still in progress waits in result_open. Registered, because the pclk
+  // side synchronizes it and the terms change at one edge, as at a run's end.
   always_ff @(posedge clk) begin
-    bist_busy <= bist_active | refuse_pending | end_pending | ~result_idle;
+    bist_busy <= bist_active | refuse_pending | end_pending | bist_result_request;
   end
 
   always_ff @(posedge clk) begin
