@@ -542,6 +542,22 @@ module srs_tb;
     end
   end
 
+  // Low stretches of s_axis_pix_tready
+  logic   ready_last       = 1'b0;
+  int     ready_falls      = 0;
+  longint ready_fall_cycle = -1;
+  longint ready_rise_cycle = -1;
+
+  always @(negedge clk) begin
+    if (ready_last === 1'b1 && s_axis_pix_tready === 1'b0) begin
+      ready_falls++;
+      ready_fall_cycle = cycle;
+    end else if (ready_last === 1'b0 && s_axis_pix_tready === 1'b1) begin
+      ready_rise_cycle = cycle;
+    end
+    ready_last = s_axis_pix_tready;
+  end
+
   task automatic wait_output(input int index);
     stage = $sformatf("waiting for the residual beats of burst %0d (%0d of %0d received)", index,
                       expect_index - burst_expect_first[index], burst_expect_count[index]);
@@ -621,6 +637,16 @@ module srs_tb;
       error($sformatf("APB read of %03h ended with apb_pslverr", address));
     if (waits > 0)
       error($sformatf("APB read of %03h took %0d wait states", address, waits));
+  endtask
+
+  // A read whose setup cycle follows the previous access with no idle cycle
+  task automatic apb_read_next(input logic [11:0] address, output logic [31:0] data);
+    logic refused;
+    int   waits;
+    apb_transfer(1'b0, address, 32'd0, 1'b1, data, refused, waits);
+    if (refused !== 1'b0 || waits != 0)
+      error($sformatf("APB read of %03h at %0.1f ns ended with apb_pslverr %0d after %0d wait states",
+                      address, $realtime, refused, waits));
   endtask
 
   // The first access after presetn release may wait while the pclk reset
@@ -1251,6 +1277,7 @@ module srs_tb;
     logic        refused;
     int          waits;
     real         running_ns;
+    bit          clk_refusal;
 
     watchdog_ns = 80000.0;
     power_up();
@@ -1286,6 +1313,11 @@ module srs_tb;
     apb_check(ADDR_BIST_STATUS, 32'hFFFF_FFFF, BIST_DONE | BIST_PASS);
     wait_output(0);
     check_idle_status();
+
+    // Starts right after the read that shows DONE, PASS
+    stage = "BIST start after DONE";
+    bist_start_after_done(1'b0);
+    bist_start_after_done(1'b1);
 
     // rst_n in mid-run aborts it
     stage = "rst_n during BIST";
@@ -1323,16 +1355,38 @@ module srs_tb;
     send_burst(3, 1'b1);
     wait_taken(3);
     apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b0, data, refused, waits);
-    if (refused === 1'b1) begin
+    clk_refusal = refused !== 1'b1;
+    if (!clk_refusal) begin
       $display("note: BIST start at the first beat refused with apb_pslverr");
       apb_check(ADDR_BIST_STATUS, 32'hFFFF_FFFF, BIST_DONE | BIST_PASS);
     end else begin
       $display("note: BIST start at the first beat refused on the clk side");
-      wait_bist(BIST_RUNNING, 32'd0, 40, data);
+      poll_bist(cycle, data);
       if (data !== BIST_REFUSED)
         error($sformatf("BIST_STATUS reads %08h after a start that met a swath", data));
+
+      // The swath still holds the data path, so the next start is refused
+      apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, 1'b1, data, refused, waits);
+      if (refused !== 1'b1 || waits != 0)
+        error($sformatf("BIST start at %0.1f ns right after the read that showed REFUSED ended with apb_pslverr %0d after %0d wait states, expected apb_pslverr with the data path busy",
+                        $realtime, refused, waits));
+      apb_read_next(ADDR_STATUS, data);
+      if ((data & DATAPATH_BUSY) !== DATAPATH_BUSY)
+        error($sformatf("STATUS reads %08h at %0.1f ns after a start refused at REFUSED, expected DATAPATH_BUSY",
+                        data, $realtime));
     end
     wait_output(3);
+
+    // Once the data path is idle, a start right after REFUSED runs
+    if (clk_refusal) begin
+      stage = "BIST start after REFUSED";
+      wait_status(DATAPATH_BUSY, 32'd0, 200, "DATAPATH_BUSY to clear");
+      apb_read_next(ADDR_BIST_STATUS, data);
+      if (data !== BIST_REFUSED)
+        error($sformatf("BIST_STATUS reads %08h at %0.1f ns once the data path is idle, expected 00000010",
+                        data, $realtime));
+      bist_restart(1'b0, "right after the read that showed REFUSED");
+    end
     check_idle_status();
     finish_run();
   endtask
@@ -1413,7 +1467,62 @@ module srs_tb;
   endtask
 
   // A run takes about 2,600 cycles, so BIST_STATUS is watched for longer
-  localparam int BIST_WATCH = 3500;
+  localparam int BIST_WATCH  = 3500;
+  localparam int BIST_CYCLES = 2574;
+
+  // BIST_STATUS read back to back until RUNNING clears
+  task automatic poll_bist(input longint start_cycle, output logic [31:0] data);
+    do
+      apb_read_next(ADDR_BIST_STATUS, data);
+    while (data === BIST_RUNNING && cycle < start_cycle + BIST_WATCH);
+  endtask
+
+  // A start written in the access after the read that showed the last
+  // outcome, or one idle pclk cycle later, takes its run as on any idle
+  // data path
+  task automatic bist_restart(input bit idle_cycle, input string after);
+    logic [31:0] data;
+    logic        refused;
+    int          waits;
+    longint      start_cycle;
+    real         start_ns;
+
+    start_cycle = cycle;
+    apb_transfer(1'b1, ADDR_BIST_CONTROL, 32'd1, !idle_cycle, data, refused, waits);
+    start_ns = $realtime;
+    if (refused !== 1'b0 || waits != 0)
+      error($sformatf("BIST start ending at %0.1f ns %s had apb_pslverr %0d and %0d wait states, expected a run",
+                      start_ns, after, refused, waits));
+    apb_read_next(ADDR_BIST_STATUS, data);
+    if (data !== BIST_RUNNING)
+      error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a start %s, expected 00000001", data,
+                      $realtime, after));
+
+    poll_bist(start_cycle, data);
+    if (data !== (BIST_DONE | BIST_PASS))
+      error($sformatf("BIST_STATUS reads %08h at %0.1f ns after the start at %0.1f ns, expected 00000006",
+                      data, $realtime, start_ns));
+    if (ready_fall_cycle <= start_cycle || ready_rise_cycle <= ready_fall_cycle)
+      error($sformatf("s_axis_pix_tready did not fall and rise again between the start ending at %0.1f ns %s and %0.1f ns",
+                      start_ns, after, $realtime));
+    else if (ready_rise_cycle - ready_fall_cycle != BIST_CYCLES)
+      error($sformatf("s_axis_pix_tready low for %0d cycles after the start at %0.1f ns, expected %0d",
+                      ready_rise_cycle - ready_fall_cycle, start_ns, BIST_CYCLES));
+  endtask
+
+  task automatic bist_start_after_done(input bit idle_cycle);
+    logic [31:0] data;
+    longint      start_cycle;
+
+    apb_write(ADDR_BIST_CONTROL, 32'd1);
+    start_cycle = cycle;
+    poll_bist(start_cycle, data);
+    if (data !== (BIST_DONE | BIST_PASS))
+      error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a clean run, expected 00000006", data,
+                      $realtime));
+    bist_restart(idle_cycle, idle_cycle ? "one idle pclk cycle after the read that showed DONE, PASS"
+                                        : "right after the read that showed DONE, PASS");
+  endtask
 
   // BIST starts in the first pclk cycles after rst_n alone
   task automatic run_bist_after_reset();
@@ -1484,19 +1593,21 @@ module srs_tb;
     power_up();
     check_engines(1'b0);
     expect_end = expect_total;
-    bist_start_after_presetn(300, 1'b0);
-    bist_start_after_presetn(1800, 1'b1);
+    bist_start_after_presetn(300, 1'b0, 1'b0);
+    bist_start_after_presetn(1800, 1'b1, 1'b1);
     check_idle_status();
     finish_run();
   endtask
 
   // The start is written either after a read of BIST_STATUS or as the first
-  // access after the release
-  task automatic bist_start_after_presetn(input int cycles, input bit at_once);
+  // access after the release. With restart set, BIST_STATUS is read back to
+  // back and a new start follows the read that shows the result.
+  task automatic bist_start_after_presetn(input int cycles, input bit at_once, input bit restart);
     logic [31:0] data;
     logic [31:0] shown;
     logic        refused;
     int          waits;
+    int          falls;
     longint      start_cycle;
 
     stage = $sformatf("BIST start after presetn %0d cycles into a run", cycles);
@@ -1507,6 +1618,7 @@ module srs_tb;
     #(clk_drive);
     if (s_axis_pix_tready !== 1'b0)
       error($sformatf("s_axis_pix_tready high %0d cycles after a BIST start", cycles));
+    falls = ready_falls;
 
     presetn = 1'b0;
     wait_pclk(3);
@@ -1526,7 +1638,10 @@ module srs_tb;
     // Only the result of the run in flight
     shown = 32'd0;
     while (shown !== (BIST_DONE | BIST_PASS) && cycle < start_cycle + BIST_WATCH) begin
-      apb_read(ADDR_BIST_STATUS, data);
+      if (restart)
+        apb_read_next(ADDR_BIST_STATUS, data);
+      else
+        apb_read(ADDR_BIST_STATUS, data);
       if (data !== shown && data !== (BIST_DONE | BIST_PASS))
         error($sformatf("BIST_STATUS reads %08h at %0.1f ns after a start written during a run, expected 00000000 until the run ends, then 00000006",
                         data, $realtime));
@@ -1535,7 +1650,12 @@ module srs_tb;
     if (shown !== (BIST_DONE | BIST_PASS))
       error($sformatf("BIST_STATUS reads %08h %0d cycles after the start, expected 00000006", shown, BIST_WATCH));
 
-    // No second run
+    // No second run, before or after the new start
+    if (ready_falls != falls)
+      error($sformatf("s_axis_pix_tready fell %0d times between the run that presetn met and %0.1f ns, expected none",
+                      ready_falls - falls, $realtime));
+    if (restart)
+      bist_restart(1'b0, "right after the read that showed the DONE of the run that presetn met");
     require_ready = 1'b1;
     wait_cycles(300);
     require_ready = 1'b0;
