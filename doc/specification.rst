@@ -530,10 +530,15 @@ direction. It carries only the outcome of a start that the clk side took (DONE
 with or without PASS, or REFUSED), and a reset of the clk domain offers
 nothing on it. The result data change only when a result is opened, which
 follows a start taken after any reset. A level of the clk side's BIST
-activity, high while a start waits for its check of the data path, a run is in
-progress or a result has not been handed over, crosses to pclk through a
-synchronizer, and a BIST start is refused with ``apb_pslverr`` while it is
-high. The pclk side keeps a note through ``presetn`` that its run is still in
+activity crosses to pclk through a synchronizer, and a BIST start is refused
+with ``apb_pslverr`` while it is high. The level rises when the clk side
+takes a start and stays high while the start waits for its check of the data
+path, while a run is in progress and while a result has not been handed over.
+A result has been handed over once the pclk side has taken it, and the level
+falls at the second ``clk`` edge after the clk side sees the acknowledge. Its
+synchronized copy then falls at the second ``pclk`` edge after the take, one
+edge after BIST_STATUS shows the result, so a start written after a read that
+shows DONE or REFUSED is accepted. The pclk side keeps a note through ``presetn`` that its run is still in
 flight, and takes a result only for its open run or for a run so noted. A run
 that outlives ``presetn`` therefore shows its outcome, and a run that
 ``rst_n`` stops after ``presetn`` leaves BIST_STATUS at 0.
@@ -589,7 +594,7 @@ kept as the RTL default. The floorplan, the clock trees and the power grid are
 given in the floorplan document (doc/floorplan.rst).
 
 The RTL was frozen at commit 5914bf5. The bench reaches 99.6% of the RTL's
-lines and 99.3% of its branches at 2bb1fcc and at 0ae41c5 (signoff
+lines and 99.3% of its branches at 2bb1fcc, 0ae41c5 and 5bb4c62 (signoff
 coverage, run in CI). From the freeze on, a change to rtl/ needs a reason
 from a report, a review finding or a failing test, and its commit names that
 reason.
@@ -608,4 +613,7 @@ reason.
    88c9f95   BIST-busy level registered on ``clk`` ahead    sign-off crossings of r21 failed: an OR of four
              of its pclk synchronizer (6.3)                 ``clk`` registers fed the synchronizer and can
                                                             glitch
+   b989732   BIST-busy level falls once the pclk side     bench runs bist and bist_after_presetn failed: a
+             has taken the result (6.3)                     start in the access after a read that shows DONE
+                                                            ended with ``apb_pslverr``
    ========  ===========================================  ====================================================
