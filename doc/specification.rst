@@ -531,16 +531,17 @@ with or without PASS, or REFUSED), and a reset of the clk domain offers
 nothing on it. The result data change only when a result is opened, which
 follows a start taken after any reset. A level of the clk side's BIST
 activity crosses to pclk through a synchronizer, and a BIST start is refused
-with ``apb_pslverr`` while it is high. The level rises when the clk side
-takes a start and stays high while the start waits for its check of the data
-path, while a run is in progress and while a result has not been handed over.
-A result has been handed over once the pclk side has taken it, and the level
-falls at the second ``clk`` edge after the clk side sees the acknowledge. Its
-synchronized copy then falls at the second ``pclk`` edge after the take, one
-edge after BIST_STATUS shows the result, so a start written after a read that
-shows DONE or REFUSED is accepted. The pclk side keeps a note through ``presetn`` that its run is still in
-flight, and takes a result only for its open run or for a run so noted. A run
-that outlives ``presetn`` therefore shows its outcome, and a run that
+with ``apb_pslverr`` while it is high. The level rises one ``clk`` edge after
+the clk side takes a start, and it stays high while the start waits for its
+check of the data path, while a run is in progress and while a result has not
+been handed over. A result has been handed over once the pclk side has taken
+it. The level falls at the second ``clk`` edge after the clk side sees the
+acknowledge, and its synchronized copy at the second ``pclk`` edge after the
+take, one edge after BIST_STATUS shows the result. A start written after a
+read that shows DONE or REFUSED is therefore never refused for the level. The
+pclk side keeps a note through ``presetn`` that its run is still in flight,
+and takes a result only for its open run or for a run so noted. A run that
+outlives ``presetn`` therefore shows its outcome, and a run that
 ``rst_n`` stops after ``presetn`` leaves BIST_STATUS at 0.
 
 7. Test
