@@ -23,17 +23,17 @@ srs_top,bench_idle_start_ns,213.6
 srs_top,bench_pixels_per_cycle,2.5233
 srs_top,bench_steady_end_ns,20722
 srs_top,bench_steady_start_ns,7736
-srs_top,cell_area_um2,6342.49
+srs_top,cell_area_um2,6384.95
 srs_top,core_area_um2,110230
 srs_top,die_area_um2,111724
 srs_top,excepted_endpoints,1148
 srs_top,exceptions,16
-srs_top,hold_slack_ns,0.007905
+srs_top,hold_slack_ns,0.007716
 srs_top,max_delays_ns,11
 srs_top,period_ns,1
-srs_top,power_mw,123.308
-srs_top,setup_slack_ns,0.026502
-srs_top,synth_cells,33030
+srs_top,power_mw,123.596
+srs_top,setup_slack_ns,0.034381
+srs_top,synth_cells,33453
 srs_top,throughput_vs_specified,1.01852
-srs_top,timed_endpoints,39826
-srs_top,wire_length_um,572439
+srs_top,timed_endpoints,39840
+srs_top,wire_length_um,576456
