@@ -16,35 +16,13 @@ It holds eight instances of the search tile ``srs_tile`` and 16 SRAM banks
 ports and registers are given in the specification (doc/specification.rst)
 and the interface document (doc/interface.rst).
 
-The figures below come from the release run r13 (commit 211331c,
-runs/r13_release.rst). It built both levels from an empty build folder to GDS
-and views, ran the sign-off of each level and then the project's own checks.
-Both sign-off runs gave SIGNOFF PASS, the tile's with 26 checks passed and the
-top's with 28, and so did the release runs (``signoff run --release``), with
-27 and 29. The run r15 (commit 9720b52, runs/r15_release.rst), release
-1.1, built both levels again from an empty build folder, with a slew limit
-at each input pin of the Liberty views and a second electrical repair after
-the top's setup repair at the tree stage. Its tile is r13's byte for byte
-but for the views' limits, and its top was placed and routed anew; its
-sign-off runs gave SIGNOFF PASS with 26 and 28 checks passed. The figures
-that r15 changed name r15 (sections 7 and 8); the others name r13, whose
-top they describe. The run r17 (commit 05a9811, runs/r17_release.rst),
-release 1.2, built both levels again from a clean clone with the tile's scan
-inputs held for 0 ps in place of -30 ps. Its sign-off runs gave SIGNOFF PASS
-with 26 and 29 checks passed, and all of the project's own checks passed,
-flat timing among them. Its pins, outline, grid and clock structure are
-r15's. The Liberty views were then written again on r17's databases at
-commit d2127a6, as tables timed by each level itself (sections 4.3 and 7),
-and their figures name that. The run r21 (commit 2bb1fcc,
-runs/r21_release.rst) built both levels from a clean clone with those views,
-a clock buffer at the ``pclk`` port and the denser top grid. Its tile gave
-SIGNOFF PASS, and its top failed one crossing, which commit 88c9f95 mends.
-The run r22 (commit 0ae41c5, runs/r22_release.rst), release 1.3, built the
-top again at that RTL, with the ``pclk`` port buffer held beside its pin,
-against r21's tile, whose inputs are unchanged. Both levels gave SIGNOFF
-PASS, also in their release runs, and every one of the project's own checks
-passed, view correlation among them. The items still open are listed in
-section 8. Every figure names its run.
+The views handed over are those of release 1.4, the run r23 (commit
+b989732, runs/r23_release.rst). Its top was laid out at that commit against
+the tile of r21 and r22, whose inputs have not changed since. Both levels
+gave SIGNOFF PASS, also in their release runs (``signoff run --release``),
+and every one of the project's own checks passed. A figure measured in an
+earlier run names that run, and the records in runs/ give each run's
+changes. The items still open are listed in section 8.
 
 2. Outline and pins
 ===================
@@ -334,18 +312,18 @@ TT was not measured at the port registers.
 From r21 on, the top's tree stage puts a clock buffer (``pclk_port_root``)
 at the ``pclk`` port. In r21 the tree builder moved it 96 um away, and the
 pin kept that wire; from r22 the stage sets it back beside the pin after the
-tree is built and holds it there. The check's figures on r22's final
+tree is built and holds it there. The check's figures on r23's final
 databases, with the views written there, are given below.
 
-.. table:: Port registers' clock arrival against the view (r22)
+.. table:: Port registers' clock arrival against the view (r23)
 
    ======  ======  ======================  ======================  ==========  ==============
    Clock   Corner  Port registers          Through the view        Mean        Edge at pin
    ======  ======  ======================  ======================  ==========  ==============
-   clk     SS      499.8 to 544.4 ps       501.0 to 545.6 ps       514.6 ps    26.8 ps
-   clk     FF      317.8 to 343.4 ps       318.4 to 343.9 ps       325.7 ps    13.0 ps
-   pclk    SS      126.5 to 140.8 ps       127.6 to 141.9 ps       134.5 ps    19.7 ps
-   pclk    FF      79.4 to 90.7 ps         79.8 to 91.1 ps         85.4 ps     9.9 ps
+   clk     SS      507.7 to 536.1 ps       508.8 to 537.2 ps       526.4 ps    26.8 ps
+   clk     FF      320.7 to 339.6 ps       321.3 to 340.2 ps       332.9 ps    13.0 ps
+   pclk    SS      128.1 to 141.3 ps       129.2 to 142.4 ps       134.3 ps    19.7 ps
+   pclk    FF      80.2 to 91.2 ps         80.6 to 91.6 ps         85.7 ps     9.9 ps
    ======  ======  ======================  ======================  ==========  ==============
 
 Both clocks now read within 1.2 ps of their port registers, and the chip's
@@ -725,28 +703,29 @@ the pin capacitance must stay that of the whole net. The remedy lies in the
 top: a clock buffer at the ``pclk`` port, so that the wire behind the pin is
 short, as it is for ``clk`` (4.6 fF). r21's top has that buffer
 (``pclk_port_root``), but 96 um of wire from the pin, and the check read the
-APB inputs 5.7 ps and ``scan_in[18]`` 5.5 ps optimistic there. In r22 the
+APB inputs 5.7 ps and ``scan_in[18]`` 5.5 ps optimistic there. From r22 the
 buffer stands beside the pin (section 4.3), the edge at the pin is 19.7 ps
-at SS, and the check passes at every group, as given below.
+at SS, and the check passes at every group. r23's figures are given below,
+the worst of func and shift mode.
 
-.. table:: Top view, worst optimism and pessimism by port group, func and shift (r22)
+.. table:: Top view, worst optimism and pessimism by port group, func and shift (r23)
 
    ======================  =====  ==========================  ==========================
    Group                   Ports  Setup at SS                 Hold at FF
    ======================  =====  ==========================  ==========================
-   s_axis_pix inputs       35     +1.7 ps, -0.0 ps            +0.0 ps, -0.2 ps
-   s_axis_pix_tready       1      +0.0 ps, -0.1 ps            +0.4 ps, -0.0 ps
+   s_axis_pix inputs       35     +1.8 ps, -0.0 ps            +0.0 ps, -0.2 ps
+   s_axis_pix_tready       1      +0.0 ps, -1.9 ps            +0.3 ps, -0.0 ps
    m_axis_res outputs      75     +1.0 ps, -0.0 ps            +0.1 ps, -0.6 ps
    m_axis_res_tready       1      +2.3 ps, -0.0 ps            +0.0 ps, -0.5 ps
    apb inputs              24     +2.1 ps, -0.0 ps            +0.2 ps, -0.0 ps
    apb outputs             21     +0.5 ps, -0.0 ps            +0.4 ps, -0.0 ps
-   scan_in                 19     +2.0 ps, -0.0 ps            +0.2 ps, -0.3 ps
-   scan_out                19     +0.2 ps, -0.1 ps            +0.4 ps, -0.0 ps
+   scan_in                 19     +1.9 ps, -0.0 ps            +0.2 ps, -0.2 ps
+   scan_out                19     +0.3 ps, -0.1 ps            +0.4 ps, -0.0 ps
    ======================  =====  ==========================  ==========================
 
-In r22 the tile's views read within 1.7 ps of optimism at every group
+In r23 the tile's views read within 1.6 ps of optimism at every group
 (``res_row`` at SS), and ``rst_n`` and ``presetn`` of the top read
-171.6 and 421.1 ps pessimistic at SS in func mode, not bounded.
+128.7 and 459.9 ps pessimistic at SS in func mode, not bounded.
 
 ``make check-view-correlation-fault`` writes the tile's views as r17 did,
 with ``write_timing_model`` at an ideal edge and without the derate, and the
@@ -790,13 +769,14 @@ level, an OR of four ``clk`` registers into the ``pclk`` synchronizer.
 Commit 88c9f95 registers that level on ``clk``.
 
 r22 (release 1.3) laid out the top again at that RTL, with the ``pclk`` port
-buffer held beside its pin. Its top read setup +26.5 ps and hold +7.9 ps in
-sign-off, and flat timing +25.3 ps and +6.6 ps, with a ``clk`` skew of
-80.9 ps over both levels. Both levels gave SIGNOFF PASS, also in their
-release runs, and signoff/pending holds no row. The items still open are
-listed below.
+buffer held beside its pin. r23 (release 1.4) laid it out again at commit
+b989732, in which the BIST-busy level falls once the ``pclk`` side has taken
+a run's result. Its top read setup +34.4 ps and hold +7.7 ps in sign-off,
+and flat timing +34.4 ps and +6.7 ps, with a ``clk`` skew of 60.7 ps over
+both levels. Both levels gave SIGNOFF PASS, also in their release runs, and
+signoff/pending holds no row. The items still open are listed below.
 
-.. table:: Open items (r22)
+.. table:: Open items (r23)
 
    ==================  ==============================================================
    Item                State

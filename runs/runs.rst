@@ -48,6 +48,8 @@ first column.
    r21_release.rst                 srs_top     2bb1fcc   sign-off   +34.1     0.0        +9.6      0      6,349
    r22_release.rst                 srs_tile    0ae41c5   sign-off   +108.5    0.0        +3.9      0      4,265
    r22_release.rst                 srs_top     0ae41c5   sign-off   +26.5     0.0        +7.9      0      6,342
+   r23_release.rst                 srs_tile    b989732   sign-off   +108.5    0.0        +3.9      0      4,265
+   r23_release.rst                 srs_top     b989732   sign-off   +34.4     0.0        +7.7      0      6,385
    ==============================  ==========  ========  =========  ========  =========  ========  =====  ==========
 
 Overflow is not given before global routing. The cell area counts standard
@@ -65,7 +67,9 @@ route. r20's tile is r17's, signed off again with power in the steady window,
 and its top was built with the new grid. r21 built both levels with the reset
 crossings mended and the table views; its top failed sign-off on one
 crossing only. r22's tile is r21's, signed off again at 0ae41c5, and its top
-was built again from the tree stage at that commit.
+was built again from the tree stage at that commit. r23's tile is r21's too,
+signed off again at dea697f, and its top was built from synthesis at
+b989732.
 
 Hold buffers are counted on the final databases by scripts/hold_buffers.tcl,
 by the pin that each chain of them serves.
@@ -90,4 +94,5 @@ by the pin that each chain of them serves.
    r21   srs_tile  871     221     650         0
    r21   srs_top   4,439   898     3,106       435
    r22   srs_top   4,020   888     2,794       338
+   r23   srs_top   4,416   921     2,853       642
    ====  ========  ======  ======  ==========  ==========

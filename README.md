@@ -7,48 +7,48 @@ minus reference, is streamed out to a defect detector. The block is eight
 instances of one hardened search tile (`srs_tile`) around a spine (`srs_top`)
 of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
-<img src="runs/images/r22_top_final.png" width="150" alt="srs_top routed, r22: eight tiles in two columns around the spine and its banks">
+<img src="runs/images/r23_top_final.png" width="150" alt="srs_top routed, r23: eight tiles in two columns around the spine and its banks">
 
-Release 1.3 is r22 (runs/r22_release.rst): its layout is built at commit
-0ae41c5, and its release runs ran at 7f47231, which only empties
-signoff/pending. It laid out the
-top again at the RTL of commit 88c9f95, which registers the BIST-busy level
-that failed r21's crossings check, with the clock buffer at the `pclk` port
-held beside its pin, against r21's tile, whose inputs are unchanged. Both
-levels gave SIGNOFF PASS, also with `--release`, every one of the project's
-own checks passed, and signoff/pending holds no row.
+Release 1.4 is r23 (runs/r23_release.rst), laid out at commit b989732. Its
+top was laid out again at that RTL, in which the BIST-busy level falls once
+the `pclk` side has taken a run's result, so that a start written after a
+read that shows DONE is accepted. Its tile is the one r21 built, whose
+inputs have not changed since. Both levels gave SIGNOFF PASS, also with
+`--release`, every one of the project's own checks passed, and
+signoff/pending holds no row.
 
-The RTL was frozen at commit 5914bf5. It has changed since in 76c734e and,
-for the reset and BIST crossings, in 70c0743 to 2bb1fcc and 88c9f95
-(doc/specification.rst, section 8). The layout is built by the flow alone,
-with its ECO as a stage of it, and no separate ECO script or patch exists.
+The RTL was frozen at commit 5914bf5. It has changed since in 76c734e, for
+the reset and BIST crossings in 70c0743 to 2bb1fcc and 88c9f95, and for the
+BIST start after a result in b989732 (doc/specification.rst, section 8). The
+layout is built by the flow alone, with its ECO as a stage of it, and no
+separate ECO script or patch exists.
 
 ## Targets and results
 
-The table gives each target of the specification against r22's figure
-(layout at commit 0ae41c5), and names the run where another one measured it.
+The table gives each target of the specification against r23's figure
+(layout at commit b989732), and names the run where another one measured it.
 Records of the runs are in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 checks | r22 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | r22 |
-| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +108.5 ps setup slack in sign-off | r22 |
-| Clock `clk`, top | as above | +26.5 ps setup slack in sign-off, worst of every mode and clock | r22 |
-| Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met in the top's sign-off, +3.929 ns in shift mode at the APB inputs | r22 |
-| Hold | 8 ps uncertainty at SS and FF | tile +3.9 ps, top +7.9 ps in sign-off; flat +6.6 ps | r22 |
-| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off, the top through the tile's table views; flat, setup +25.3 ps | r22 |
-| Clock skew | at most 100 ps through the hierarchy | 80.9 ps over both levels' `clk` registers (flat); r17 57.3 ps | r22 |
-| Skew at port registers | at most 50 ps | 24.1 ps for `clk` at SS in sign-off | r22 |
-| Slew | 320 ps, the kit's limit | both levels pass sign-off, the top against the tile's limits at its pins; flat, no pin over it | r22 |
-| SLVT share | at most 35% at each level | tile 6.6%, top 5.8% (final) | r22 |
-| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 1.29%, VSS 1.23% (both levels added, steady window); top alone 0.723% and 0.680% | r22 |
-| Flat timing | setup and hold met across both levels | setup +25.3 ps, hold +6.6 ps | r22 |
-| Idle power | at most 15% of full load | 8.2% (final netlists, extracted, every pin simulated) | r22 |
-| 512-pixel power | at most 60% of full load | 59.4% (as above) | r22 |
-| Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.0185 | r22 |
-| Size | about 201,000 cells | 250,270 synthesized cells at E = 3 (8 x 27,155 + 33,030), with equal registers kept apart at the top | r22 |
-| Outline | tile at most 7,500 um2, top at most 112,000 um2 | tile 7,481.5 um2, top 111,724 um2 | r22 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run 28 checks | r23 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run 30 checks | r23 |
+| Clock `clk`, tile | 1.0 GHz, setup uncertainty 30 ps, 5% OCV, SS | +108.5 ps setup slack in sign-off | r23 |
+| Clock `clk`, top | as above | +34.4 ps setup slack in sign-off, worst of every mode and clock | r23 |
+| Clock `pclk` | 100 MHz, setup uncertainty 300 ps | met in the top's sign-off, +3.900 ns in shift mode at the APB inputs | r23 |
+| Hold | 8 ps uncertainty at SS and FF | tile +3.9 ps, top +7.7 ps in sign-off; flat +6.7 ps | r23 |
+| Port budgets | pixels 400 ps, residuals 450 ps, APB 5 ns | both levels pass sign-off, the top through the tile's table views; flat, setup +34.4 ps | r23 |
+| Clock skew | at most 100 ps through the hierarchy | 60.7 ps over both levels' `clk` registers (flat); r17 57.3 ps | r23 |
+| Skew at port registers | at most 50 ps | 23.0 ps for `clk` at SS in sign-off | r23 |
+| Slew | 320 ps, the kit's limit | both levels pass sign-off, the top against the tile's limits at its pins; flat, no pin over it | r23 |
+| SLVT share | at most 35% at each level | tile 6.6%, top 6.0% (final) | r23 |
+| Static IR drop | at most 3% per rail at 1.25 times full load | VDD 1.31%, VSS 1.46% (both levels added, steady window); top alone 0.740% and 0.863% | r23 |
+| Flat timing | setup and hold met across both levels | setup +34.4 ps, hold +6.7 ps | r23 |
+| Idle power | at most 15% of full load | 8.6% (final netlists, extracted, every pin simulated) | r23 |
+| 512-pixel power | at most 60% of full load | 59.4% (as above) | r23 |
+| Throughput | 512 pixels in 512/E + 36 cycles (goal figure at least 1.0) | 2.523 pixels per cycle at E = 3, goal figure 1.0185 | r23 |
+| Size | about 201,000 cells | 250,693 synthesized cells at E = 3 (8 x 27,155 + 33,453), with equal registers kept apart at the top | r23 |
+| Outline | tile at most 7,500 um2, top at most 112,000 um2 | tile 7,481.5 um2, top 111,724 um2 | r23 |
 | Tile outline | 1.6:1 at 58% utilization | 68.418 x 109.350 um, 58.3% placed | r03 (a0d638b) |
 | Tile channels | at most 12 um | 10 um | r04 (a0d638b) |
 
@@ -58,18 +58,18 @@ Closed: the specification (doc/specification.rst), the interface
 (doc/interface.rst), the floorplan (doc/floorplan.rst), the review findings
 and their cover (doc/design_review.rst), the reference model, the full RTL at
 E = 3, the self-checking bench (twelve runs, all passing on RTL and, in
-r22's sign-off gatesim, on the synthesized and final netlists of both
+r23's sign-off gatesim, on the synthesized and final netlists of both
 levels), mutants over the bar, coverage over 99%, both levels from RTL to
 GDS and hand-off views, and the integration and power notes
 (doc/integration.rst, doc/power.rst). Every view is read back by the tool
-that consumes it. On r22, scan shift through every chain of both levels,
+that consumes it. On r23, scan shift through every chain of both levels,
 the four-state reset check, the SLVT share, flat timing, the summed IR drop
 at full load, the power ratios and the clock gate check pass, and `make
 checks-fault` shows each of the project's checks failing on a bad input.
 
 Nothing is open in signoff/pending. The view correlation check (`make
 check-view-correlation`) reads every pin group of both levels' views within
-its 5 ps bound, the worst at 2.3 ps (r22). Open outside sign-off are the
+its 5 ps bound, the worst at 2.3 ps (r23). Open outside sign-off are the
 banks' layout (empty cells in the GDS) and test patterns
 (doc/integration.rst, section 8).
 
@@ -77,29 +77,31 @@ Two weaknesses are known. The 512-pixel power passes by 0.6 points, and
 only because the power-ratio check gives the clock trees of the stopped
 tiles their simulated activity. With the clocks left defined, the timer
 clocks the ungated part of those trees at 1 GHz and the ratio reads 61.6%
-(r21; doc/power.rst, section 2). The top's route repeats up to detailed
-routing from one tree database, but whether detailed routing and the ECO
-repeat has not been checked, so a build's sign-off figures are that build's
-(runs/r19_route_repeat.rst).
+(r21; doc/power.rst, section 2). The top's route repeats from one tree
+database, and r22's top, built again from an empty folder, gave the same
+netlist and placement, tree and routed databases byte for byte
+(runs/r19_route_repeat.rst, runs/r23_release.rst). Whether its ECO stage
+repeats has not been checked, so a build's sign-off figures are that
+build's.
 
-The mutants check in r22's sign-off caught 27 of 30 mutants over all
+The mutants check in r23's sign-off caught 28 of 30 mutants over all
 modules and 19 of 20 in control logic. The survivors are a clock gate's
 test enable held high, a hold count of the tiles' gates that never runs
-down (both keep a gate open, which costs power only), a patch row that
-rotation writes back but no later read uses, and one bit of a replace mask
-in the last pass, where only engine 0 has a candidate. None was seen to
-change an output that the bench can see; this rests on reading the RTL, not
-on a proof.
+down (both keep a gate open, which costs power only) and a patch row that
+rotation writes back but no later read uses. None was seen to change an
+output that the bench can see; this rests on reading the RTL, not on a
+proof. One bit of a replace mask in the last pass, a survivor in r22, was
+set aside by the check in r23.
 
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS
 and views, runs `signoff` on both, checks the bump file against the grid and
 runs the own checks (mk/signoff.mk). It runs outside CI. r21 ran its steps
 from a clean clone, with the tile's sign-off beside the top's build and the
 own checks beside the top's sign-off, and took 3 h 51 min to the end of the
-checks at 8 threads; the top's build took 3 h 6 min of it. r22 reused
-r21's tile and the top's stages up to placement, whose inputs had not
-changed, so that make ran none of them again, and its top build from the
-tree stage took 2 h 46 min (runs/r22_release.rst).
+checks at 8 threads; the top's build took 3 h 6 min of it. r23 reused
+r21's tile, whose inputs had not changed, so that make ran none of its
+stages again, and its top build from synthesis took 2 h 34 min
+(runs/r23_release.rst).
 
 ## Test command
 
