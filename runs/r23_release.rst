@@ -79,6 +79,7 @@ figures.
    signoff-top     PASS    1,574    SIGNOFF PASS, 29 checks passed, figures written
    checks          PASS    1,672    875 s beside signoff-top, 797 s beside release-top
    release-top     PASS    1,562    SIGNOFF PASS, 30 checks passed (at 14d2c42)
+   checks-fault    PASS    1,322    each own check failed on its bad input, at 6 threads
    ==============  ======  =======  ==============================================================
 
 The top's tree stage took 290 s, route 4,583 s and the ECO 3,604 s. Detailed

@@ -64,8 +64,9 @@ GDS and hand-off views, and the integration and power notes
 (doc/integration.rst, doc/power.rst). Every view is read back by the tool
 that consumes it. On r23, scan shift through every chain of both levels,
 the four-state reset check, the SLVT share, flat timing, the summed IR drop
-at full load, the power ratios and the clock gate check pass, and `make
-checks-fault` shows each of the project's checks failing on a bad input.
+at full load, the power ratios and the clock gate check pass, and on r23's
+databases `make checks-fault` showed each of the project's checks failing on
+its bad input.
 
 Nothing is open in signoff/pending. The view correlation check (`make
 check-view-correlation`) reads every pin group of both levels' views within
