@@ -9,8 +9,10 @@ of 16 SRAM banks and shared logic, implemented in ASAP7 at 1.0 GHz.
 
 <img src="runs/images/r23_top_final.png" width="150" alt="srs_top routed, r23: eight tiles in two columns around the spine and its banks">
 
-Release 1.4 is r23 (runs/r23_release.rst), laid out at commit b989732. Its
-top was laid out again at that RTL, in which the BIST-busy level falls once
+Release 1.4 is r23 (runs/r23_release.rst), laid out at commit b989732,
+with its release runs at dea697f (tile) and 14d2c42 (top), which add the
+bench's new checks, documents and sign-off figures. Its top was laid out
+again at that RTL, in which the BIST-busy level falls once
 the `pclk` side has taken a run's result, so that a start written after a
 read that shows DONE is accepted. Its tile is the one r21 built, whose
 inputs have not changed since. Both levels gave SIGNOFF PASS, also with
