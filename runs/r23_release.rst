@@ -164,15 +164,17 @@ Own checks
    view-correlation  PASS    every pin group within 5 ps; worst 2.3 ps (m_axis_res_tready, SS)
    ================  ======  ===========================================================
 
-Top route from an empty folder
-------------------------------
+Top layout from an empty folder
+-------------------------------
 
 A clone at 5eb2d4f built both levels again in an empty build folder at 8
 threads, to see whether r22's top repeats. Its synthesized netlist and its
-placement, tree and routed databases are r22's byte for byte (the same
-SHA-256), and detailed routing ran the same violation counts, 10,276,
-1,061, 507, 43, 9, 3, 3 and 0. Its ECO stage was stopped before it ended,
-so whether the ECO repeats was not checked.
+placement, tree, routed, ECO and final databases, final DEF and final
+netlist are r22's byte for byte (the same SHA-256). Detailed routing ran
+the same violation counts, 10,276, 1,061, 507, 43, 9, 3, 3 and 0, and so
+did the ECO's, 1,472, 808, 807, 2, 1, 1 and 0. The ECO and final stages
+ran in a second make call after the first had been stopped during the ECO,
+and they took 3,563 and 110 s.
 
 Not checked
 -----------

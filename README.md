@@ -76,16 +76,17 @@ its 5 ps bound, the worst at 2.3 ps (r23). Open outside sign-off are the
 banks' layout (empty cells in the GDS) and test patterns
 (doc/integration.rst, section 8).
 
-Two weaknesses are known. The 512-pixel power passes by 0.6 points, and
+One weakness is known. The 512-pixel power passes by 0.6 points, and
 only because the power-ratio check gives the clock trees of the stopped
 tiles their simulated activity. With the clocks left defined, the timer
 clocks the ungated part of those trees at 1 GHz and the ratio reads 61.6%
-(r21; doc/power.rst, section 2). The top's route repeats from one tree
-database, and r22's top, built again from an empty folder, gave the same
-netlist and placement, tree and routed databases byte for byte
-(runs/r19_route_repeat.rst, runs/r23_release.rst). Whether its ECO stage
-repeats has not been checked, so a build's sign-off figures are that
-build's.
+(r21; doc/power.rst, section 2).
+
+r22's top, built again at 8 threads from an empty folder at 5eb2d4f, gave
+the same netlist and the same placement, tree, routed, ECO and final
+databases, final DEF and netlist byte for byte (runs/r23_release.rst). The
+whole layout was repeated at 8 threads only, and the stages up to global
+routing at 1, 2 and 4 as well (runs/r19_route_repeat.rst).
 
 The mutants check in r23's sign-off caught 28 of 30 mutants over all
 modules and 19 of 20 in control logic. The survivors are a clock gate's
